@@ -1,0 +1,2 @@
+# routing layers of a small test top
+set ::routing_layers {-signal M2-M7 -clock M4-M7}
