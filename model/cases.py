@@ -1,0 +1,567 @@
+"""The testbench runs: traffic, AXI script and expected results of each."""
+
+import htf_model as hm
+import vote_table as vt
+from vectors import (Case, Segment, default_config, noise_hit, rng_for, track_hits,
+                     sector_register, table_address,
+                     OP_READ_WRITE, OP_VOTED, OP_CORE_RESET, OP_AXI_RESET, OP_WRITE_LOOSE,
+                     SLVERR, DECERR, ANY_RESPONSE,
+                     CTRL, STATUS, THRESHOLD, BAND, MERGE, HITS, TRACKS)
+
+STEREO_ROUNDS = {1, 3, 5, 8, 10, 12, 14}
+
+
+def stereo_slot(index):
+    """Keep positions that take a stereo hit, seven of sixteen in every lane."""
+    return (index // 4 + 5 * (index % 4)) % 16 in STEREO_ROUNDS
+
+
+def full_window(config, rng, tracks, stagger=0, overflow=2):
+    """Hits that fill every sector to exactly 64, with an even lane load.
+
+    Returns (slot, superlayer, phi); slot k is offered on stream k % 2 in cycle
+    k // 2 from the start. Sector s receives nothing before cycle stagger * s,
+    so each sector has its own quiet time at the end of the window. Track hits
+    are placed where their type fits the keep position in every sector they
+    reach; noise fills the rest. Each sector is then offered a few hits more,
+    which it must drop as full.
+    """
+    band = config.band
+    kept = [0] * 8
+    pending = []
+    for curvature, phi, dip in tracks:
+        pending += track_hits(config, curvature, phi, dip)
+    placed = []
+    slot = 0
+
+    def sectors_of(superlayer, phi):
+        return hm.route(hm.Hit(0, 0, hm.hit_word(0, superlayer, phi)), band)
+
+    while min(kept) < 64:
+        cycle = slot // 2
+        open_sectors = [s for s in range(8) if kept[s] < 64 and cycle >= stagger * s]
+        if not open_sectors:
+            slot += 1
+            continue
+        choice = None
+        for j, (superlayer, phi) in enumerate(pending):
+            sectors = sectors_of(superlayer, phi)
+            if any(s not in open_sectors for s in sectors):
+                continue
+            fits = all(stereo_slot(kept[s]) == (superlayer % 2 == 1) for s in sectors)
+            if fits or min(kept[s] for s in sectors) > 40:
+                choice = pending.pop(j)
+                break
+        if choice is None:
+            low = min(kept[s] for s in open_sectors)
+            sector = rng.choice([s for s in open_sectors if kept[s] == low])
+            stereo = stereo_slot(kept[sector])
+            local = rng.randrange(band, 32 - band)
+            if rng.random() < 0.3:
+                side = rng.choice((-1, 1))
+                neighbour = (sector + side) % 8
+                if neighbour in open_sectors and stereo_slot(kept[neighbour]) == stereo:
+                    local = rng.randrange(0, band) if side < 0 else rng.randrange(32 - band, 32)
+            choice = noise_hit(rng, axial=not stereo, phi=sector * 32 + local)
+        placed.append((slot, choice[0], choice[1]))
+        slot += 1
+        for s in sectors_of(*choice):
+            kept[s] += 1
+    for sector in range(8):
+        for _ in range(overflow):
+            superlayer, phi = noise_hit(rng, phi=sector * 32 + rng.randrange(band, 32 - band))
+            placed.append((slot, superlayer, phi))
+            slot += 1
+    return placed
+
+
+def random_tracks(rng, count, curvatures=(7, 8), dips=(3, 4)):
+    tracks = []
+    while len(tracks) < count:
+        candidate = (rng.choice(curvatures), rng.randrange(256), rng.choice(dips))
+        if all(hm.circular_distance(candidate[1], t[1]) > 8 for t in tracks):
+            tracks.append(candidate)
+    return tracks
+
+
+def light_window(config, rng, tracks, noise):
+    pairs = []
+    for curvature, phi, dip in tracks:
+        pairs += track_hits(config, curvature, phi, dip)
+    pairs += [noise_hit(rng) for _ in range(noise)]
+    rng.shuffle(pairs)
+    return pairs
+
+
+def workload():
+    case = Case("workload", """
+Sustained traffic: every sector is offered 66 hits in each of twelve windows
+(usual mix of superlayers, four tracks embedded per window). Sector s is fed
+from cycle 18 s of the window on, and its VOTED is read once per window in the
+quiet time after its last vote.
+""")
+    config = default_config()
+    windows = 12
+    offset = 30
+    stagger = 18
+    segment = Segment(config, first_tag=3, windows=windows)
+    rng = rng_for(case.name)
+    for w in range(windows):
+        for slot, superlayer, phi in full_window(config, rng, random_tracks(rng, 4), stagger):
+            segment.add(slot % 2, segment.opening(w) + offset + slot // 2, segment.tag(w), superlayer, phi)
+    result = segment.model()
+    assert result.certain
+    case.segments.append(segment)
+    case.setup(segment, check_reset_values=True)
+    case.start(0)
+    for w, window in enumerate(result.windows):
+        assert window.voted == [64] * 8, (w, window.voted)
+        steady = 1 if 0 < w < windows - 1 else 0
+        for s in range(8):
+            following = [h.take for h in result.hits if h.window == w + 1
+                         and s in hm.route(h, config.band)]
+            quiet_end = min(following) if following else window.opening + 1024
+            quiet_from = window.quiet_sector[s]
+            assert quiet_end - quiet_from > 40, (w, s, quiet_from, quiet_end)
+            case.op(OP_VOTED, cycle=quiet_from + 2, arg=s | (steady << 3), data=window.voted[s],
+                    rdata=quiet_end)
+    case.finish_segment(segment)
+    case.end()
+    return case
+
+
+def reset_core():
+    case = Case("reset_core", """
+Core reset in the middle of window 2 while hits are offered, tracks leave and a
+register write is in flight; a read is issued in the first cycle after the
+reset ends. The second segment starts afresh and checks that no vote of the
+interrupted window survives.
+""")
+    rng = rng_for(case.name)
+    config = default_config(threshold=20)
+    first = Segment(config, first_tag=6, windows=3)
+    for w in range(3):
+        tracks = random_tracks(rng, 3)
+        first.add_hits(w, 30, light_window(config, rng, tracks, 60))
+        if w < 2:
+            first.add_hits(w, 300, light_window(config, rng, random_tracks(rng, 1), 120))
+        else:
+            first.add_hits(w, 420, light_window(config, rng, random_tracks(rng, 1), 200))
+    first.cut = first.opening(2) + 508
+    first.pulses = [p for p in first.pulses if p[0] < first.cut + 300]
+    first.model()
+    assert all(w.certain for w in first.result.windows[:2])
+    case.segments.append(first)
+    case.setup(first)
+    case.start(0)
+    case.read(THRESHOLD, 20, cycle=first.opening(1) + 100)
+    case.op(OP_WRITE_LOOSE, cycle=first.cut - 3, addr=THRESHOLD, data=16, bresp=ANY_RESPONSE)
+    case.op(OP_CORE_RESET, cycle=first.cut, arg=40)
+    case.read(CTRL, 0, cycle=first.cut + 41)
+    case.read(THRESHOLD, 16)
+    case.read(HITS, 0)
+
+    config = default_config()
+    second = Segment(config, first_tag=1, windows=3)
+    for w in range(3):
+        tracks = random_tracks(rng, 3)
+        second.add_hits(w, 30, light_window(config, rng, tracks, 60))
+    second.model()
+    assert second.result.certain
+    case.segments.append(second)
+    case.setup(second)
+    case.start(1)
+    case.finish_segment(second)
+    case.end()
+    return case
+
+
+def reset_axi():
+    case = Case("reset_axi", """
+AXI reset alone during traffic: a write is abandoned, every AXI output must be
+low, the core keeps its registers and goes on finding tracks, and a read is
+issued in the first cycle after the AXI reset ends.
+""")
+    rng = rng_for(case.name)
+    config = default_config()
+    segment = Segment(config, first_tag=0, windows=4)
+    for w in range(4):
+        segment.add_hits(w, 30, light_window(config, rng, random_tracks(rng, 3), 80))
+    segment.model()
+    assert segment.result.certain
+    case.segments.append(segment)
+    case.setup(segment)
+    case.start(0)
+    at = segment.opening(1) + 300
+    case.op(OP_WRITE_LOOSE, cycle=at - 2, addr=MERGE, data=4, bresp=ANY_RESPONSE)
+    case.op(OP_AXI_RESET, cycle=at, arg=24)
+    case.read(CTRL, 1, cycle=at + 25)
+    case.read(STATUS, 0x2, mask=0x3)
+    case.finish_segment(segment)
+    case.end()
+    return case
+
+
+def window_events():
+    case = Case("window_events", """
+Window intake: stream 1 skewed by 0, 8 and 60 cycles, a next-window tag that
+holds stream 0, previous-window tags inside and outside the first 64 cycles,
+stray tags and invalid superlayers, win_start pulses off the timer or with a
+wrong tag, and hits of the previous window near the vote deadline (some surely
+voted, some surely dropped).
+""")
+    rng = rng_for(case.name)
+    config = default_config()
+    windows = 8
+    segment = Segment(config, first_tag=5, windows=windows)
+    s = segment
+
+    # skewed streams, windows 0 to 5
+    for w, skew in ((0, 0), (1, 0), (2, 8), (3, 8), (4, 60), (5, 60)):
+        pairs = light_window(config, rng, random_tracks(rng, 3), 40)
+        for i, (superlayer, phi) in enumerate(pairs):
+            stream = i % 2
+            cycle = 80 + 3 * (i // 2) + (skew if stream else 0)
+            s.add(stream, s.opening(w) + cycle, s.tag(w), superlayer, phi)
+    # window 5: stream 1 runs late into window 6 with the old tag (axial, voted)
+    for i, phi in enumerate((20, 90, 150, 230)):
+        s.add(1, s.opening(5) + 460 + 12 * i, s.tag(5), 2 * (i % 5), phi)
+
+    # next-window tag holds stream 0 from cycle 300 of window 2 until window 3 opens
+    s.add(0, s.opening(2) + 300, s.tag(3), 0, 100)
+    s.add(0, s.opening(2) + 301, s.tag(3), 2, 101)
+    s.add(1, s.opening(2) + 305, s.tag(2), 4, 40)
+
+    # window 3: previous tag inside and after the first 64 cycles, stray tags
+    s.add(1, s.opening(3) + 20, s.tag(2), 0, 200)
+    s.add(1, s.opening(3) + 63, s.tag(2), 4, 201)
+    s.add(1, s.opening(3) + 64, s.tag(2), 6, 60)
+    s.add(1, s.opening(3) + 200, s.tag(2), 8, 61)
+    s.add(0, s.opening(3) + 210, (s.tag(3) + 3) % 8, 0, 10)
+    s.add(0, s.opening(3) + 211, (s.tag(3) + 4) % 8, 1, 11)
+    s.add(0, s.opening(3) + 212, s.tag(3), 9, 12)
+    s.add(0, s.opening(3) + 213, s.tag(3), 15, 13)
+
+    # window 6: previous-window hits near the deadline, after the window 5 stragglers
+    s.add(0, s.opening(6) + 12, s.tag(5), 0, 170)     # axial, cycle 524 of window 5: voted
+    s.add(0, s.opening(6) + 36, s.tag(5), 3, 110)     # stereo, cycle 548: dropped
+    s.add(0, s.opening(6) + 52, s.tag(5), 6, 250)     # axial, cycle 564: dropped
+    s.add_hits(6, 120, light_window(config, rng, random_tracks(rng, 2), 30))
+    s.add_hits(7, 100, light_window(config, rng, random_tracks(rng, 2), 30))
+    for stream in (0, 1):
+        mine = sorted((h for h in s.hits if h.stream == stream), key=lambda h: h.offer)
+        s.hits = [h for h in s.hits if h.stream != stream] + mine
+
+    # win_start off the timer, with a wrong tag, and one missing
+    s.pulses.append((s.opening(4) + 100, s.tag(4)))
+    s.pulses = [(c, t if c != s.opening(5) else (t + 1) % 8) for c, t in s.pulses]
+    s.pulses = [p for p in s.pulses if p[0] != s.opening(6)]
+    s.pulses.sort()
+    s.model()
+    result = s.result
+    assert result.certain, result.uncertain_hits
+    assert result.counters["SYNC_ERRORS"] == 2
+    assert sum(sc[3] for sc in result.sector_counts) >= 2
+    case.segments.append(s)
+    case.setup(s)
+    case.start(0)
+    case.finish_segment(s)
+    case.end()
+    return case
+
+
+def separated_tracks(rng, count, curvatures=(7, 8)):
+    """Tracks in distinct sectors, well inside them."""
+    sectors = rng.sample(range(8), count)
+    return [(rng.choice(curvatures), s * 32 + rng.randrange(8, 24), rng.choice((3, 4)))
+            for s in sectors]
+
+
+def backpressure():
+    case = Case("backpressure", """
+Output backpressure: trk_ready is held low for 3,000 cycles twice. Every window
+carries six tracks, so the output FIFO takes two windows and the selector must
+drop whole windows until it drains.
+""")
+    rng = rng_for(case.name)
+    config = default_config()
+    windows = 16
+    segment = Segment(config, first_tag=2, windows=windows)
+    for w in range(windows):
+        segment.add_hits(w, 30, light_window(config, rng, separated_tracks(rng, 6), 20))
+    segment.ready = [(0, 1),
+                     (segment.opening(1) + 150, 0), (segment.opening(1) + 3150, 1),
+                     (segment.opening(8) + 150, 0), (segment.opening(8) + 3150, 1)]
+    for w in (14, 15):
+        for i in range(40):
+            segment.ready.append((segment.opening(w) + 300 + 7 * i, i % 2))
+    segment.ready.append((segment.opening(16) + 300, 1))
+    segment.model()
+    result = segment.result
+    assert result.certain
+    assert all(len(w.tracks) == 6 for w in result.windows if not w.dropped)
+    assert result.counters["WINDOWS_DROPPED"] >= 6, result.counters
+    case.segments.append(segment)
+    case.setup(segment)
+    case.start(0)
+    case.finish_segment(segment, end=segment.opening(16) + 1300)
+    case.end()
+    return case
+
+
+def deadline():
+    case = Case("deadline", """
+Vote deadline: window 1 sends a burst of stereo hits to sector 3 so that its
+lanes surely drop the last hits, which form a stereo-only track that must not
+be found. Window 2 ends with a late burst in sector 5, and windows 3 and 4
+carry all-stereo traffic that overloads every sector; there the bench checks
+VOTED + DROPPED_DEADLINE == KEPT and bounds rather than exact tracks.
+""")
+    rng = rng_for(case.name)
+    config = default_config()
+    windows = 5
+    s = Segment(config, first_tag=4, windows=windows)
+    s.add_hits(0, 30, light_window(config, rng, random_tracks(rng, 3), 60))
+
+    # window 1: 60 stereo hits in sector 3, then a stereo-only track
+    burst = [noise_hit(rng, axial=False, phi=3 * 32 + rng.randrange(20, 28)) for _ in range(56)]
+    hidden = track_hits(config, 7, 3 * 32 + 8, 4, superlayers=(1, 3, 5, 7)) * 2
+    assert len(hidden) == 8
+    alone = Segment(config, first_tag=0, windows=1)
+    alone.add_hits(0, 30, hidden)
+    assert any(t[1] == 104 for t in alone.model().windows[0].tracks)
+    s.add_hits(1, 100, burst + hidden)
+    s.add_hits(1, 200, light_window(config, rng, [(8, 6 * 32 + 12, 4)], 10))
+
+    # window 2: late burst in sector 5
+    s.add_hits(2, 30, light_window(config, rng, random_tracks(rng, 2), 40))
+    late = [noise_hit(rng, phi=5 * 32 + rng.randrange(6, 26)) for _ in range(30)]
+    s.add_hits(2, 440, late + track_hits(config, 8, 5 * 32 + 20, 4))
+
+    # windows 3 and 4: all stereo
+    for w in (3, 4):
+        pairs = [noise_hit(rng, axial=False, phi=(i % 8) * 32 + rng.randrange(32))
+                 for i in range(560)]
+        for curvature, phi, dip in random_tracks(rng, 3):
+            pairs[40:40] = track_hits(config, curvature, phi, dip, superlayers=(1, 3, 5, 7))
+        s.add_hits(w, 90, pairs)
+    s.model()
+    result = s.result
+    w1 = result.windows[1]
+    assert w1.certain and not any(abs(t[1] - 104) < 3 for t in w1.tracks), w1.tracks
+    assert result.sector_counts[3][3] >= 8
+    assert not result.windows[3].certain
+    case.segments.append(s)
+    case.setup(s)
+    case.start(0)
+    case.finish_segment(s)
+    case.end()
+    return case
+
+
+def scores_config():
+    case = Case("scores_config", """
+Scores: two tracks of different score in one sector, two tracks of equal
+score in two sectors, a pile of identical hits that saturates its cells (one
+maximum, then the rescore clamps at zero), and tracks sharing hits. Writes to
+TABLE, THRESHOLD, BAND and MERGE while running end with SLVERR and change
+nothing. Run is cleared while window 4 is open: hits offered afterwards must
+never be taken, window 4 still sends its tracks, and once the block is idle the
+same writes are taken.
+""")
+    rng = rng_for(case.name)
+    config = default_config()
+    s = Segment(config, first_tag=7, windows=5)
+    # window 0: a full and a partial track in sector 2, plus noise elsewhere
+    strong = track_hits(config, 7, 2 * 32 + 8, 4)
+    weak = track_hits(config, 8, 2 * 32 + 22, 4, superlayers=(0, 1, 2, 3, 4))
+    s.add_hits(0, 30, strong + weak + [noise_hit(rng, phi=rng.choice((0, 4, 5, 6)) * 32 + rng.randrange(32))
+                                       for _ in range(20)])
+    # window 1: equal tracks in sectors 6 and 1 (sector 1 must win the tie)
+    s.add_hits(1, 30, track_hits(config, 8, 6 * 32 + 15, 4) + track_hits(config, 8, 1 * 32 + 15, 4))
+    # window 2: saturation
+    pile = track_hits(config, 7, 4 * 32 + 12, 4) * 4 + [(0, 4 * 32 + 13)] * 30
+    s.add_hits(2, 30, pile)
+    # window 3: two tracks sharing their inner hits
+    shared = track_hits(config, 7, 5 * 32 + 10, 4)
+    other = track_hits(config, 8, 5 * 32 + 12, 4, superlayers=(2, 3, 4, 5, 6, 7, 8))
+    s.add_hits(3, 30, shared + other + track_hits(config, 6, 0 * 32 + 16, 3))
+    s.add_hits(4, 30, light_window(config, rng, random_tracks(rng, 4), 100))
+    stop = s.opening(4) + 200
+    s.stop = stop + 100
+    s.add_hits(4, 300, [(0, 40), (2, 41), (4, 150), (1, 151)])
+    s.pulses = [p for p in s.pulses if p[0] < stop]
+    s.model()
+    result = s.result
+    assert result.certain and len(result.windows[4].tracks) >= 3
+    assert len([h for h in s.hits if h.take < 0]) == 4
+    w0 = [t for t in result.windows[0].tracks if t[0] == 2]
+    assert len(w0) == 2 and w0[0][4] > w0[1][4], result.windows[0].tracks
+    w1 = result.windows[1].tracks
+    assert len(w1) >= 2 and w1[0][4] == w1[1][4] and w1[0][0] == 1, w1
+    assert result.windows[2].tracks[0][4] == 255
+    case.segments.append(s)
+    case.setup(s)
+    case.start(0)
+    during = s.opening(1) + 200
+    bad_entry = 0x7FFFFFF
+    case.write(table_address(0, 7), bad_entry, bresp=SLVERR, cycle=during)
+    case.write(table_address(1, 8), bad_entry, bresp=SLVERR)
+    case.write(THRESHOLD, 1, bresp=SLVERR)
+    case.write(BAND, 15, bresp=SLVERR)
+    case.write(MERGE, 0, bresp=SLVERR)
+    case.read(THRESHOLD, 16)
+    case.read(BAND, 4)
+    case.read(MERGE, 4)
+    case.read(STATUS, 0x2, mask=0x7)
+    case.write(CTRL, 0, cycle=stop)
+    case.finish_segment(s)
+    case.op(4)
+    case.read(STATUS, 0x1, mask=0x7)
+    case.write(THRESHOLD, 0x21)
+    case.write(BAND, 7)
+    case.write(MERGE, 0)
+    case.write(table_address(0, 7), config.table[7])
+    case.read(THRESHOLD, 0x21)
+    case.read(BAND, 7)
+    case.read(MERGE, 0)
+    case.read(table_address(0, 7), 0, rresp=SLVERR)
+    case.end()
+    return case
+
+
+def edges():
+    case = Case("edges", """
+Tracks on every sector edge, the edge between sectors 7 and 0 included, with
+the track on either side of the edge; each leaves once.
+""")
+    rng = rng_for(case.name)
+    config = default_config()
+    s = Segment(config, first_tag=0, windows=4)
+    for w in range(4):
+        pairs = []
+        for edge in (w, w + 4):
+            high = edge * 32 + 31
+            low = (edge * 32 + 32) % 256
+            phi = high if (edge + w) % 2 else low
+            pairs += track_hits(config, rng.choice((7, 8)), phi, 4)
+        pairs += [noise_hit(rng) for _ in range(12)]
+        s.add_hits(w, 40, pairs)
+    s.model()
+    result = s.result
+    assert result.certain
+    for window in result.windows:
+        assert len(window.tracks) >= 2, window.tracks
+    case.segments.append(s)
+    case.setup(s)
+    case.start(0)
+    case.finish_segment(s)
+    case.end()
+    return case
+
+
+def loopers():
+    case = Case("loopers", """
+Loopers with the band at 15 and the threshold at 7: second branches offset by
+one phi bin (towards sectors s+3, s+4 and s+5, one across a sector edge),
+two straight back-to-back tracks of opposite charge that must not be merged,
+and a curler whose outer hits lie two sectors away (their votes are lost).
+""")
+    config = default_config(band=15, threshold=7)
+    s = Segment(config, first_tag=2, windows=4)
+    # window 0: looper at sector 0 with its branch in sector 4, one bin up
+    s.add_hits(0, 40, track_hits(config, 3, 20, 3) + track_hits(config, 12, 20 + 128 + 1, 3))
+    # window 1: looper across an edge (sector 1 local 31, branch in sector 6 local 0),
+    # and one whose branch lies in sector s+3 at the neighbouring curvature
+    s.add_hits(1, 40, track_hits(config, 3, 63, 3) + track_hits(config, 12, 63 + 128 + 1, 3)
+               + track_hits(config, 3, 96, 3) + track_hits(config, 13, 96 + 128 - 1, 3))
+    # window 2: straight back-to-back tracks, sector 1 phi 10 c 7 and sector 5 phi 10 c 8
+    s.add_hits(2, 40, track_hits(config, 7, 32 + 10, 4) + track_hits(config, 8, 5 * 32 + 10, 4))
+    # window 3: a curler seen at every superlayer it reaches
+    curler = []
+    kappa = vt.curvature(1)
+    for l in range(9):
+        r = vt.radius(l)
+        if abs(kappa) * r / 2 >= 1:
+            continue
+        azimuth = vt.hit_azimuth(2 * 32 * vt.BIN_RAD + 16 * vt.BIN_RAD, kappa, r)
+        curler.append((l, int(round(azimuth / vt.BIN_RAD)) % 256))
+    assert any(hm.circular_distance(phi, 80) > 40 for _, phi in curler)
+    s.add_hits(3, 40, curler)
+    s.model()
+    result = s.result
+    assert result.certain
+    w0 = result.windows[0].tracks
+    assert w0 and w0[0][5] is not None, w0
+    w1 = result.windows[1].tracks
+    assert len(w1) == 2 and all(t[5] is not None for t in w1), w1
+    w2 = result.windows[2].tracks
+    assert len(w2) == 2 and all(t[5] is None for t in w2), w2
+    case.segments.append(s)
+    case.setup(s)
+    case.start(0)
+    case.finish_segment(s)
+    case.end()
+    return case
+
+
+def axi():
+    case = Case("axi", """
+AXI4-Lite slave: reset values, unused bits, unmapped addresses (DECERR),
+read-only registers and TABLE reads (SLVERR), partial strobes (SLVERR, no
+change), write address and data in different cycles, and a read and a write of
+one register in the same cycle (the write is served first). A short run
+follows with a changed threshold.
+""")
+    rng = rng_for(case.name)
+    config = default_config(threshold=0x14)
+    s = Segment(config, first_tag=4, windows=2)
+    for w in range(2):
+        s.add_hits(w, 30, light_window(config, rng, random_tracks(rng, 3), 60))
+    s.model()
+    assert s.result.certain
+
+    case.op(4)
+    case.reset_values()
+    for addr in (0x014, 0x018, 0x01C, 0x038, 0x0FC, 0x110, 0x11C, 0x1F0, 0x200, 0x3FC, 0x640, 0xFFC):
+        case.read(addr, 0, mask=0, rresp=DECERR)
+        case.write(addr, 0x12345678, bresp=DECERR)
+    for addr in (STATUS, HITS, TRACKS, sector_register(3, 2), sector_register(7, 0)):
+        case.write(addr, 0xFFFFFFFF, bresp=SLVERR)
+    case.read(STATUS, 1)
+    case.read(HITS, 0)
+    case.read(table_address(4, 4), 0, rresp=SLVERR)
+    for strobe in (0x0, 0x1, 0x7, 0xE):
+        case.write(THRESHOLD, 0x55, bresp=SLVERR, strb=strobe)
+        case.write(CTRL, 1, bresp=SLVERR, strb=strobe)
+    case.read(THRESHOLD, 16)
+    case.read(CTRL, 0)
+    case.write(THRESHOLD, 0xFFFFFF42)
+    case.read(THRESHOLD, 0x42)
+    case.write(BAND, 0xFFFFFFF9, skew=3)
+    case.read(BAND, 0x9)
+    case.write(MERGE, 0xFFFFFFF2, skew=0x80 | 4)
+    case.read(MERGE, 0x2)
+    case.write(CTRL, 0xFFFFFFFE)
+    case.read(CTRL, 0)
+    case.op(OP_READ_WRITE, addr=THRESHOLD, data=0x37, addr2=THRESHOLD, rdata=0x37, rmask=0xFFFFFFFF)
+    case.op(OP_READ_WRITE, addr=BAND, data=0x4, addr2=BAND, rdata=0x4, rmask=0xFFFFFFFF)
+    case.op(OP_READ_WRITE, addr=MERGE, data=0x4, addr2=MERGE, rdata=0x4, rmask=0xFFFFFFFF)
+    case.read(THRESHOLD, 0x37)
+
+    case.segments.append(s)
+    case.setup(s)
+    case.start(0)
+    case.read(STATUS, 0x2, mask=0x7, cycle=s.opening(1) + 10)
+    case.read(CTRL, 1)
+    case.read(THRESHOLD, 0x14)
+    case.op(OP_READ_WRITE, addr=CTRL, data=1, addr2=CTRL, rdata=1, rmask=0xFFFFFFFF)
+    case.write(STATUS, 0, bresp=SLVERR)
+    case.read(0x7F0, 0, mask=0, rresp=DECERR)
+    case.finish_segment(s)
+    case.end()
+    return case
+
+
+ALL = [workload, reset_core, reset_axi, window_events, backpressure, deadline,
+       scores_config, edges, loopers, axi]

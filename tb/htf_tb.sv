@@ -1,0 +1,629 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench; +test=NAME runs the vectors in tests/cases/NAME/
+module htf_tb;
+
+  localparam int MAX_HITS   = 8192;
+  localparam int MAX_OPS    = 2048;
+  localparam int MAX_TRACKS = 2048;
+  localparam int COUNTERS   = 38;
+  localparam int NEVER      = 32'hFFFF_FFFF;
+  localparam int WATCHDOG   = 60000;
+  localparam int AXI_WAIT   = 6000;
+
+  localparam int OP_END = 0, OP_WRITE = 1, OP_READ = 2, OP_READ_WRITE = 3, OP_IDLE = 4;
+  localparam int OP_START = 5, OP_WAIT = 6, OP_COUNTERS = 7, OP_VOTED = 8;
+  localparam int OP_CORE_RESET = 9, OP_AXI_RESET = 10, OP_WRITE_LOOSE = 11;
+  localparam int MODE_RANGE = 0, MODE_SKIP = 1, MODE_RECEIVED = 2;
+  localparam logic [1:0] ANY_RESPONSE = 2'b01;
+
+  // clocks and resets
+  real period_ns = 0.9825;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // ports
+  logic        hit0_valid = 1'b0, hit1_valid = 1'b0;
+  logic        hit0_ready, hit1_ready;
+  logic [31:0] hit0_data = '0, hit1_data = '0;
+  logic        win_start = 1'b0;
+  logic [2:0]  win_tag = '0;
+  logic        trk_valid;
+  logic        trk_ready = 1'b1;
+  logic [63:0] trk_data;
+  logic        s_axi_awvalid = 1'b0, s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_wvalid = 1'b0, s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_bvalid, s_axi_bready = 1'b1;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 1'b0, s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_rvalid, s_axi_rready = 1'b1;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  htf_top dut (
+    .clk(clk), .axi_clk(axi_clk), .rst_n(rst_n), .axi_rst_n(axi_rst_n),
+    .hit0_valid(hit0_valid), .hit0_ready(hit0_ready), .hit0_data(hit0_data),
+    .hit1_valid(hit1_valid), .hit1_ready(hit1_ready), .hit1_data(hit1_data),
+    .win_start(win_start), .win_tag(win_tag),
+    .trk_valid(trk_valid), .trk_ready(trk_ready), .trk_data(trk_data),
+    .s_axi_awvalid(s_axi_awvalid), .s_axi_awready(s_axi_awready), .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid), .s_axi_wready(s_axi_wready), .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid), .s_axi_bready(s_axi_bready), .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid), .s_axi_arready(s_axi_arready), .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid), .s_axi_rready(s_axi_rready), .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // vectors
+  string       test = "";
+  logic [31:0]  sizes      [0:7];
+  logic [103:0] hits0      [0:MAX_HITS-1];
+  logic [103:0] hits1      [0:MAX_HITS-1];
+  logic [47:0]  pulses     [0:255];
+  logic [47:0]  ready_plan [0:1023];
+  logic [63:0]  tracks     [0:MAX_TRACKS-1];
+  logic [7:0]   skipped    [0:63];
+  logic [71:0]  counts     [0:4*COUNTERS-1];
+  logic [175:0] script     [0:MAX_OPS-1];
+
+  // run state
+  int unsigned cycle = 0;
+  int          segment = -1;
+  int unsigned segment_base [0:3];
+  int          errors = 0;
+  int          tracks_seen = 0;
+  int          tracks_segment = 0;
+  int          tracks_expected = 0;
+  int          tracks_checked = 0;
+  logic [7:0]  last_window = '0;
+  int          last_index = -1;
+  bit          loose_busy = 1'b0;
+  logic [7:0]  threshold_now = 8'd16;
+  int          fewest_voted = -1;
+  logic [31:0] voted_before [0:7];
+
+  function automatic int unsigned now();
+    return (segment < 0) ? 0 : cycle - segment_base[segment];
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("[%0t] mismatch: %s", $time, message);
+  endtask
+
+  // clk with the period from +period_ns; axi_clk rises with every other clk rise
+  initial begin
+    static bit phase = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      if (!phase) axi_clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      if (phase) axi_clk = 1'b0;
+      phase = !phase;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  initial begin
+    repeat (WATCHDOG) @(posedge clk);
+    $display("watchdog: run did not finish within %0d cycles", WATCHDOG);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // vector loading
+  function automatic string path(input string name);
+    return $sformatf("tests/cases/%s/%s", test, name);
+  endfunction
+
+  task automatic load_vectors();
+    $readmemh(path("sizes.hex"), sizes);
+    if (sizes[0] > 0) $readmemh(path("hits0.hex"), hits0);
+    if (sizes[1] > 0) $readmemh(path("hits1.hex"), hits1);
+    if (sizes[2] > 0) $readmemh(path("pulses.hex"), pulses);
+    if (sizes[3] > 0) $readmemh(path("ready.hex"), ready_plan);
+    if (sizes[4] > 0) $readmemh(path("tracks.hex"), tracks);
+    if (sizes[5] > 0) $readmemh(path("skip.hex"), skipped);
+    if (sizes[6] > 0) $readmemh(path("counts.hex"), counts);
+    $readmemh(path("axi.hex"), script);
+    tracks_expected = sizes[4];
+  endtask
+
+  // Inputs of the clk domain change on the falling edge. Verilator lets the
+  // flops of the design see a non-blocking write made by a testbench task on
+  // the same rising edge, so nothing is driven on that edge.
+
+  // hit streams: entry {segment, take cycle, offer cycle, word}
+  task automatic drive_stream(input int stream);
+    int index = 0;
+    int total = (stream == 0) ? sizes[0] : sizes[1];
+    logic [103:0] entry;
+    bit offered = 1'b0;
+    bit taken;
+    forever begin
+      @(posedge clk);
+      taken = (stream == 0) ? (hit0_valid && hit0_ready) : (hit1_valid && hit1_ready);
+      entry = (stream == 0) ? hits0[index] : hits1[index];
+      if (offered && taken) begin
+        if (!rst_n)
+          fail($sformatf("stream %0d: hit taken during core reset", stream));
+        else if (entry[95:64] == NEVER)
+          fail($sformatf("stream %0d: hit %0d taken, expected never", stream, index));
+        else if (now() != entry[95:64])
+          fail($sformatf("stream %0d: hit %0d (%08h) taken in cycle %0d, expected %0d",
+                         stream, index, entry[31:0], now(), entry[95:64]));
+        index++;
+        offered = 1'b0;
+      end
+      while (index < total && int'(stream == 0 ? hits0[index][103:96] : hits1[index][103:96]) < segment) begin
+        index++;
+        offered = 1'b0;
+      end
+      entry = (stream == 0) ? hits0[index] : hits1[index];
+      if (index < total && int'(entry[103:96]) == segment && now() + 1 >= entry[63:32])
+        offered = 1'b1;
+      @(negedge clk);
+      if (stream == 0) begin
+        hit0_valid = offered;
+        if (offered) hit0_data = entry[31:0];
+      end else begin
+        hit1_valid = offered;
+        if (offered) hit1_data = entry[31:0];
+      end
+    end
+  endtask
+
+  // win_start pulses and trk_ready plan: entry {segment, cycle, value}
+  task automatic drive_pulses();
+    int index = 0;
+    bit pulse;
+    logic [2:0] tag;
+    forever begin
+      @(posedge clk);
+      pulse = 1'b0;
+      while (index < sizes[2] && int'(pulses[index][47:40]) < segment) index++;
+      if (index < sizes[2] && int'(pulses[index][47:40]) == segment && now() + 1 == pulses[index][39:8]) begin
+        pulse = 1'b1;
+        tag = pulses[index][2:0];
+        index++;
+      end
+      @(negedge clk);
+      win_start = pulse;
+      if (pulse) win_tag = tag;
+    end
+  endtask
+
+  task automatic drive_ready();
+    int index = 0;
+    bit level = 1'b1;
+    forever begin
+      @(posedge clk);
+      while (index < sizes[3] && int'(ready_plan[index][47:40]) < segment) index++;
+      while (index < sizes[3] && int'(ready_plan[index][47:40]) == segment
+             && now() + 1 >= ready_plan[index][39:8]) begin
+        level = ready_plan[index][0];
+        index++;
+      end
+      @(negedge clk);
+      trk_ready = level;
+    end
+  endtask
+
+  // track stream
+  function automatic bit window_skipped(input logic [7:0] window);
+    for (int i = 0; i < sizes[5]; i++)
+      if (skipped[i] == window) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_track(input logic [63:0] word);
+    logic [7:0] window = word[63:56];
+    int index = word[55:53];
+    if (tracks_seen > 0 && window == last_window) begin
+      if (index != last_index + 1)
+        fail($sformatf("track %016h: index %0d after %0d", word, index, last_index));
+    end else if (index != 0) begin
+      fail($sformatf("track %016h: first track of window %0d has index %0d", word, window, index));
+    end
+    if (index > 5) fail($sformatf("track %016h: index above 5", word));
+    if (word[49:47] != word[52:50]) fail($sformatf("track %016h: phi outside its sector", word));
+    if (word[34:27] < threshold_now) fail($sformatf("track %016h: score below THRESHOLD", word));
+    if (!word[26] && word[25:0] != '0) fail($sformatf("track %016h: merged fields without merge", word));
+    if (word[26] && word[22:20] != word[25:23]) fail($sformatf("track %016h: merged phi outside its sector", word));
+    last_window = window;
+    last_index = index;
+    tracks_seen++;
+    tracks_segment++;
+    if (window_skipped(window)) return;
+    if (tracks_checked >= tracks_expected)
+      fail($sformatf("track %016h: more tracks than expected", word));
+    else if (word != tracks[tracks_checked])
+      fail($sformatf("track %0d: got %016h, expected %016h", tracks_checked, word, tracks[tracks_checked]));
+    tracks_checked++;
+  endtask
+
+  task automatic monitor();
+    bit held_valid = 1'b0;
+    logic [63:0] held_data;
+    forever begin
+      @(posedge clk);
+      if (!rst_n) begin
+        if (trk_valid) fail("trk_valid high during core reset");
+        if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI ready high during core reset");
+        held_valid = 1'b0;
+      end else begin
+        if (held_valid && (!trk_valid || trk_data != held_data))
+          fail("trk_valid or trk_data changed before the transfer");
+        held_valid = trk_valid && !trk_ready;
+        held_data = trk_data;
+        if (trk_valid && trk_ready) check_track(trk_data);
+      end
+      if (!axi_rst_n && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                         s_axi_rvalid, s_axi_rresp, s_axi_rdata} != '0)
+        fail("AXI output not low during AXI reset");
+    end
+  endtask
+
+  // AXI master. Inputs change on the clk falling edge inside the low phase of
+  // axi_clk, away from every clock edge, and outputs are sampled on the rise.
+  task automatic axi_settle();
+    do @(negedge clk); while (axi_clk);
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           input logic [7:0] skew, output logic [1:0] resp, output bit ok);
+    bit aw_done = 1'b0, w_done = 1'b0, aw_taken, w_taken;
+    bit aw_up = !skew[7] || skew[6:0] == 0;
+    bit w_up = skew[7] || skew == 0;
+    int delay = int'(skew[6:0]);
+    int waited = 0;
+    ok = 1'b0;
+    resp = 2'b00;
+    axi_settle();
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = aw_up;
+    s_axi_wvalid = w_up;
+    while (!(aw_done && w_done)) begin
+      @(posedge axi_clk);
+      waited++;
+      aw_taken = s_axi_awvalid && s_axi_awready;
+      w_taken = s_axi_wvalid && s_axi_wready;
+      axi_settle();
+      if (!axi_rst_n) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      if (aw_taken) begin
+        aw_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        w_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (!aw_up && waited >= delay) begin
+        aw_up = 1'b1;
+        s_axi_awvalid = 1'b1;
+      end
+      if (!w_up && waited >= delay) begin
+        w_up = 1'b1;
+        s_axi_wvalid = 1'b1;
+      end
+      if (waited > AXI_WAIT) begin
+        fail($sformatf("AXI write to %03h not accepted", addr));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) return;
+      if (++waited > AXI_WAIT) begin
+        fail($sformatf("AXI write to %03h: no response", addr));
+        return;
+      end
+    end while (!s_axi_bvalid);
+    resp = s_axi_bresp;
+    ok = 1'b1;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit ok);
+    bit taken;
+    int waited = 0;
+    ok = 1'b0;
+    data = '0;
+    resp = 2'b00;
+    axi_settle();
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    do begin
+      @(posedge axi_clk);
+      taken = s_axi_arready;
+      axi_settle();
+      if (!axi_rst_n) begin
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      if (++waited > AXI_WAIT) begin
+        fail($sformatf("AXI read of %03h not accepted", addr));
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end while (!taken);
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) return;
+      if (++waited > AXI_WAIT) begin
+        fail($sformatf("AXI read of %03h: no data", addr));
+        return;
+      end
+    end while (!s_axi_rvalid);
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    ok = 1'b1;
+  endtask
+
+  task automatic check_response(input string what, input logic [11:0] addr, input logic [1:0] got,
+                                input logic [1:0] expected);
+    if (expected != ANY_RESPONSE && got != expected)
+      fail($sformatf("%s %03h: response %0d, expected %0d", what, addr, got, expected));
+  endtask
+
+  task automatic checked_read(input logic [11:0] addr, input logic [31:0] expected,
+                              input logic [31:0] mask, input logic [1:0] rresp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit ok;
+    axi_read(addr, data, resp, ok);
+    if (!ok) return;
+    check_response("read", addr, resp, rresp);
+    if (((data ^ expected) & mask) != 0)
+      fail($sformatf("read %03h: %08h, expected %08h (mask %08h)", addr, data, expected, mask));
+  endtask
+
+  task automatic checked_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               input logic [7:0] skew, input logic [1:0] bresp);
+    logic [1:0] resp;
+    bit ok;
+    while (loose_busy) @(posedge axi_clk);
+    axi_write(addr, data, strb, skew, resp, ok);
+    if (ok) check_response("write", addr, resp, bresp);
+    if (ok && resp == 2'b00 && addr == 12'h008 && strb == 4'hF) threshold_now = data[7:0];
+  endtask
+
+  task automatic read_write_same_cycle(input logic [11:0] waddr, input logic [31:0] wdata,
+                                       input logic [11:0] raddr, input logic [31:0] expected,
+                                       input logic [31:0] mask, input logic [1:0] bresp,
+                                       input logic [1:0] rresp);
+    logic [31:0] data;
+    logic [1:0] wr_resp, rd_resp;
+    bit wr_ok, rd_ok;
+    while (loose_busy) @(posedge axi_clk);
+    fork
+      axi_write(waddr, wdata, 4'hF, 8'd0, wr_resp, wr_ok);
+      axi_read(raddr, data, rd_resp, rd_ok);
+    join
+    if (wr_ok) check_response("write", waddr, wr_resp, bresp);
+    if (rd_ok) begin
+      check_response("read", raddr, rd_resp, rresp);
+      if (((data ^ expected) & mask) != 0)
+        fail($sformatf("read %03h beside a write: %08h, expected %08h", raddr, data, expected));
+    end
+    if (wr_ok && wr_resp == 2'b00 && waddr == 12'h008) threshold_now = wdata[7:0];
+  endtask
+
+  task automatic loose_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit ok;
+    loose_busy = 1'b1;
+    axi_write(addr, data, 4'hF, 8'd0, resp, ok);
+    loose_busy = 1'b0;
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit ok;
+    int unsigned start = cycle;
+    do begin
+      axi_read(12'h004, data, resp, ok);
+      if (cycle - start > 8000) begin
+        fail("block did not become idle");
+        return;
+      end
+    end while (!ok || !data[0]);
+  endtask
+
+  function automatic logic [11:0] counter_address(input int i);
+    if (i < 6) return 12'h020 + 12'(4 * i);
+    return 12'h100 + 12'(32 * ((i - 6) / 4)) + 12'(4 * ((i - 6) % 4));
+  endfunction
+
+  task automatic check_counters(input int block);
+    logic [31:0] value [0:COUNTERS-1];
+    logic [71:0] entry;
+    logic [1:0] resp;
+    bit ok;
+    for (int i = 0; i < COUNTERS; i++) begin
+      entry = counts[block * COUNTERS + i];
+      axi_read(counter_address(i), value[i], resp, ok);
+      if (!ok) return;
+      check_response("counter read", counter_address(i), resp, 2'b00);
+      case (int'(entry[71:64]))
+        MODE_RANGE:
+          if (value[i] < entry[63:32] || value[i] > entry[31:0])
+            fail($sformatf("counter %03h = %0d, expected %0d to %0d", counter_address(i), value[i],
+                           entry[63:32], entry[31:0]));
+        MODE_RECEIVED:
+          if (value[i] != tracks_segment)
+            fail($sformatf("counter %03h = %0d, tracks received %0d", counter_address(i), value[i],
+                           tracks_segment));
+        default: ;
+      endcase
+    end
+    for (int s = 0; s < 8; s++)
+      if (value[6 + 4 * s + 2] + value[6 + 4 * s + 3] != value[6 + 4 * s])
+        fail($sformatf("sector %0d: VOTED %0d + DROPPED_DEADLINE %0d != KEPT %0d", s,
+                       value[6 + 4 * s + 2], value[6 + 4 * s + 3], value[6 + 4 * s]));
+  endtask
+
+  task automatic read_voted(input logic [7:0] arg, input logic [31:0] expected,
+                            input int unsigned quiet_end);
+    int sector = int'(arg[2:0]);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit ok;
+    int voted;
+    axi_read(12'h108 + 12'(32 * sector), value, resp, ok);
+    if (!ok) return;
+    voted = value - voted_before[sector];
+    voted_before[sector] = value;
+    if (voted != expected)
+      fail($sformatf("sector %0d voted %0d hits in the window, expected %0d", sector, voted, expected));
+    if (now() > quiet_end)
+      fail($sformatf("VOTED[%0d] read ended in cycle %0d, after the quiet time (%0d)", sector, now(),
+                     quiet_end));
+    if (arg[3] && (fewest_voted < 0 || voted < fewest_voted)) fewest_voted = voted;
+  endtask
+
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset(input int length);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge axi_clk);
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycle(input int unsigned target);
+    while (now() < target) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    repeat (20) @(posedge clk);
+    if (tracks_checked != tracks_expected)
+      fail($sformatf("%0d tracks received of %0d expected", tracks_checked, tracks_expected));
+    if (fewest_voted >= 0) $display("FIGURE sector_hits_per_window %0d", fewest_voted);
+    $display("%0d tracks, %0d checked, %0d mismatches", tracks_seen, tracks_checked, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic run_script();
+    logic [175:0] op;
+    int unsigned when;
+    int kind, arg;
+    logic [3:0] strb;
+    logic [1:0] bresp, rresp;
+    logic [11:0] addr, addr2;
+    logic [31:0] wdata, rdata, rmask;
+    for (int i = 0; i < sizes[7]; i++) begin
+      op = script[i];
+      when = op[175:144];
+      kind = op[143:136];
+      arg = op[135:128];
+      strb = op[127:124];
+      bresp = op[123:122];
+      rresp = op[121:120];
+      addr = op[119:108];
+      addr2 = op[107:96];
+      wdata = op[95:64];
+      rdata = op[63:32];
+      rmask = op[31:0];
+      if (kind != OP_START && kind != OP_IDLE) wait_cycle(when);
+      case (kind)
+        OP_END: begin
+          finish_run();
+          return;
+        end
+        OP_WRITE: checked_write(addr, wdata, strb, 8'(arg), bresp);
+        OP_READ: checked_read(addr, rdata, rmask, rresp);
+        OP_READ_WRITE: read_write_same_cycle(addr, wdata, addr2, rdata, rmask, bresp, rresp);
+        OP_IDLE: wait_idle();
+        OP_START: begin
+          @(posedge clk);
+          segment_base[arg] = cycle;
+          segment = arg;
+          tracks_segment = 0;
+          for (int s = 0; s < 8; s++) voted_before[s] = '0;
+        end
+        OP_WAIT: ;
+        OP_COUNTERS: check_counters(arg);
+        OP_VOTED: read_voted(8'(arg), wdata, rdata);
+        OP_CORE_RESET: begin
+          core_reset(arg);
+          threshold_now = 8'd16;
+        end
+        OP_AXI_RESET: axi_reset(arg);
+        OP_WRITE_LOOSE: fork
+          loose_write(addr, wdata);
+        join_none
+        default: fail($sformatf("unknown script operation %0d", kind));
+      endcase
+    end
+    fail("script ended without OP_END");
+    finish_run();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      $display("no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    load_vectors();
+    if (sizes[7] == 0) begin
+      $display("no script for test %s", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    fork
+      drive_stream(0);
+      drive_stream(1);
+      drive_pulses();
+      drive_ready();
+      monitor();
+    join_none
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    run_script();
+  end
+
+endmodule
