@@ -1,0 +1,22 @@
+// Behavioural model of the kit's clock gate for the unit benches
+module ICGx1_ASAP7_75t_R (
+  CLK,
+  ENA,
+  SE,
+  GCLK
+);
+  input  CLK;
+  input  ENA;
+  input  SE;
+  output GCLK;
+
+  reg    enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
