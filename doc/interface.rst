@@ -165,7 +165,8 @@ Track word
      - a second branch was merged
    * - 25:23, 22:15, 14:11, 10:8, 7:0
      - ``m_sector``, ``m_phi``, ``m_curvature``, ``m_dip``, ``m_score``
-     - the merged branch, all zero when ``merged`` is 0
+     - the merged branch, with its score when it was merged; all zero when
+       ``merged`` is 0
 
 Tracks of one window leave in order of acceptance, and windows leave in
 order.
@@ -212,7 +213,9 @@ Hit intake at the top
 ---------------------
 
 A hit at the head of stream ``k`` is handled by its tag, compared with the
-window that opened last (``w``):
+window that opened last (``w``). A superlayer above 8 is checked first and
+makes the hit an error whatever its tag. In the first window after the timer
+starts there is no window ``w - 1``, so a hit with that tag is late.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +229,17 @@ window that opened last (``w``):
    * - ``tag == w - 1`` later
      - taken, dropped, ``LATE`` + 1
    * - ``tag == w + 1``
-     - held: ``hitk_ready`` stays low until window ``w + 1`` opens
+     - taken and held in the stream's input buffer until window ``w + 1``
+       opens (see below)
    * - any other tag, or superlayer above 8
      - taken, dropped, ``ERRORS`` + 1
+
+Each stream enters through a two-entry input buffer whose ready is a
+register, so the tag of a hit cannot stop its own transfer. A hit of the next
+window is therefore taken, waits at the head of its stream's buffer, and is
+routed in the cycle in which its window opens. The stream takes at most one
+more hit behind it, and ``hitk_ready`` is then low until the held hit moves
+on. Hits of one stream are routed in the order they were taken.
 
 Before the timer has started, and while ``CTRL.run`` is 0, both readies are
 low. They are also low while the core reset is asserted, from the cycle in
@@ -359,7 +370,7 @@ strobe ends with SLVERR and no change. Unused bits read as zero.
    * - 0x004
      - ``STATUS``
      - RO
-     - 1
+     - 4, then 1
      - bit 0 ``idle``; bit 1 ``timer_running``; bit 2 ``clearing``
    * - 0x008
      - ``THRESHOLD``
@@ -435,11 +446,15 @@ strobe ends with SLVERR and no change. Unused bits read as zero.
        keeps only ``o_0`` and ``w_0``
 
 Counters are 32 bits, wrap, and are cleared by the core reset only.
+``STATUS`` reads 4 (``clearing``) for about 130 cycles after the core reset
+while the partitions clear their banks, and 1 once they have finished.
 
 The block is idle when ``CTRL.run`` is 0, no window is open or in its scan or
 selection, and no partition is clearing its banks. After ``run`` is cleared,
-intake stops at once, the windows already open run their whole schedule, and
-the block is idle about 1,024 cycles later.
+intake stops at once, the timer stops, the windows already open run their
+whole schedule, and the block is idle about 1,024 cycles later. When ``run``
+is set again, ``win_start`` pulses are ignored until no window is active, and
+the next one starts the timer.
 
 Access outcomes:
 
@@ -448,8 +463,8 @@ Access outcomes:
 
    * - access
      - outcome
-   * - read or write of an unmapped address
-     - DECERR, no change
+   * - read or write of an unmapped or unaligned address
+     - DECERR, no change (DECERR wins over a bad strobe)
    * - write to a read-only register, or read of ``TABLE``
      - SLVERR, no change, read data 0
    * - write to ``THRESHOLD``, ``BAND``, ``MERGE`` or ``TABLE`` while not
@@ -463,7 +478,8 @@ Access outcomes:
      - the write is served first, so a read of the same register returns
        the new value
    * - write address and write data in different cycles
-     - the slave waits for both; one access is served at a time
+     - the slave waits for both; one access is served at a time, and a write
+       whose address has arrived goes before any read
 
 Writes to ``TABLE`` and ``THRESHOLD`` reach every sector's copy.
 
@@ -480,7 +496,8 @@ Resets
        cycle in which ``rst_n`` falls. All core state is cleared: registers,
        counters, table, the timer and the output FIFO. Hits and tracks in
        flight are lost. AXI accesses wait with ``s_axi_awready``,
-       ``s_axi_wready`` and ``s_axi_arready`` low.
+       ``s_axi_wready`` and ``s_axi_arready`` low. A write in flight may end
+       with any response.
    * - ``rst_n`` released
      - the synchronizer releases the core two ``clk`` edges later. Every
        partition then writes zero into both banks (128 cycles); readies stay
