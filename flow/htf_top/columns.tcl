@@ -7,14 +7,15 @@ set ::column_units {
 }
 
 # Returns the column of each movable cell. Registers take their unit's
-# column. The flat netlist names no unit for the logic between them, so the
-# columns spread from the registers, the ports and the partitions' pins
-# through the nets, wave by wave, each cell taking the column of most of
-# its placed neighbours. Nets of 64 pins and more (clocks, resets, scan_en)
-# carry no column.
+# column. The flat netlist names no unit for the logic between them, so
+# each such cell goes wave by wave to the column of most of what it drives
+# (registers, ports, the partitions' pins and cells already settled). A path
+# from one column to the other then crosses once, right behind its launch
+# register. Cells that drive nothing with a column follow their other
+# neighbours, and the last ones go east. Nets of 64 pins and more (clocks,
+# resets, scan_en) carry no column.
 proc column_of_cells {} {
     set block [ord::get_db_block]
-    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
     set known [dict create]
     set free {}
     foreach inst [$block getInsts] {
@@ -38,6 +39,20 @@ proc column_of_cells {} {
         }
     }
 
+    set free [spread_columns known $free loads]
+    set free [spread_columns known $free neighbours]
+    foreach inst $free {
+        dict set known $inst east
+    }
+    return $known
+}
+
+# Settles the free cells whose loads, or all neighbours, have a column, in
+# waves until none settles, and returns the rest.
+proc spread_columns {known_name free kind} {
+    upvar $known_name known
+    set block [ord::get_db_block]
+    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
     while {[llength $free]} {
         set settled {}
         set left {}
@@ -45,21 +60,23 @@ proc column_of_cells {} {
             set votes [dict create west 0 east 0]
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] >= 64} {
+                if {($kind eq "loads" && ![$iterm isOutputSignal]) || $net eq "NULL" || [$net isSpecial]
+                    || [$net getITermCount] + [$net getBTermCount] >= 64} {
                     continue
                 }
                 foreach other [$net getITerms] {
                     set cell [$other getInst]
+                    if {$cell eq $inst} {
+                        continue
+                    }
                     if {[dict exists $known $cell]} {
                         dict incr votes [dict get $known $cell]
                     } elseif {[[$cell getMaster] isBlock]} {
-                        set x [[$other getBBox] xMin]
-                        dict incr votes [expr {$x < $middle ? "west" : "east"}]
+                        dict incr votes [expr {[[$other getBBox] xMin] < $middle ? "west" : "east"}]
                     }
                 }
                 foreach bterm [$net getBTerms] {
-                    set x [[$bterm getBBox] xMin]
-                    dict incr votes [expr {$x < $middle ? "west" : "east"}]
+                    dict incr votes [expr {[[$bterm getBBox] xMin] < $middle ? "west" : "east"}]
                 }
             }
             set west [dict get $votes west]
@@ -73,17 +90,14 @@ proc column_of_cells {} {
             }
         }
         if {![llength $settled]} {
-            foreach inst $left {
-                lappend settled $inst east
-            }
-            set left {}
+            break
         }
         foreach {inst column} $settled {
             dict set known $inst $column
         }
         set free $left
     }
-    return $known
+    return $free
 }
 
 # Fences the west column over its rows for global placement, with the
