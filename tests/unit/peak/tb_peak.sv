@@ -119,6 +119,8 @@ module tb_peak;
   int                  cand_cycle;
   int                  worst_scan_latency = 0;
   int                  worst_pass_latency = 0;
+  int                  passes = 0;
+  int                  reducing_passes = 0;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -256,7 +258,7 @@ module tb_peak;
   endtask
 
   // scan of the bank, then candidates against the reference and the four sends after cand_valid
-  task automatic scan_and_check(input string label, input int gap);
+  task automatic scan_and_check(input string label, input int gap, input logic early = 1'b0);
     int maxima;
     int sends;
     reference_peaks(maxima);
@@ -292,6 +294,9 @@ module tb_peak;
     if (cand_cycle - scan_end_cycle > worst_scan_latency) begin
       worst_scan_latency = cand_cycle - scan_end_cycle;
     end
+    if (cand_cycle - scan_end_cycle > 24) begin
+      fail($sformatf("%s: cand_valid %0d cycles after the last word", label, cand_cycle - scan_end_cycle));
+    end
     for (int i = 0; i < 4; i++) begin
       checks++;
       if (cand_found[i] != expect_found[i] || cand_score[i] != expect_score[i] || cand_curvature[i] != expect_curvature[i] || cand_phi[i] != expect_phi[i] || cand_dip[i] != expect_dip[i]) begin
@@ -304,6 +309,9 @@ module tb_peak;
       for (int e = 0; e < 16; e++) begin
         flag_model[lane][e] = 1'b0;
       end
+    end
+    if (early) begin
+      return;
     end
     sends = send_total;
     repeat (6) @(negedge clk);
@@ -374,6 +382,10 @@ module tb_peak;
         end
       end
     end
+    passes++;
+    if (taken[0] + taken[1] + taken[2] + taken[3] > 0) begin
+      reducing_passes++;
+    end
     for (int i = 0; i < 4; i++) begin
       if (int'(expect_score[i]) > taken[i]) begin
         expect_score[i] = expect_score[i] - 8'(taken[i]);
@@ -385,7 +397,8 @@ module tb_peak;
 
   // one broadcast and its four sends
   task automatic broadcast(input string label, input logic [3:0] c, input logic [7:0] p, input logic [2:0] d,
-                           input logic merged, input logic [3:0] m_c, input logic [7:0] m_p, input logic [2:0] m_d);
+                           input logic merged, input logic [3:0] m_c, input logic [7:0] m_p, input logic [2:0] m_d,
+                           input int pending = 0);
     int start;
     int sends;
     @(negedge clk);
@@ -402,15 +415,18 @@ module tb_peak;
     sends = send_total;
     @(negedge clk);
     bc_valid = 1'b0;
-    for (int t = 0; t < 40 && send_total - sends < 4; t++) begin
+    for (int t = 0; t < 40 && send_total - sends < 4 + pending; t++) begin
       @(negedge clk);
     end
     checks++;
-    if (send_total - sends != 4) begin
-      fail($sformatf("%s: %0d sends after the broadcast", label, send_total - sends));
+    if (send_total - sends != 4 + pending) begin
+      fail($sformatf("%s: %0d sends after the broadcast", label, send_total - sends - pending));
     end
     if (last_send_cycle - start > worst_pass_latency) begin
       worst_pass_latency = last_send_cycle - start;
+    end
+    if (last_send_cycle - start > 32) begin
+      fail($sformatf("%s: last send %0d cycles after bc_valid", label, last_send_cycle - start));
     end
     repeat (2) @(negedge clk);
     checks++;
@@ -466,6 +482,30 @@ module tb_peak;
             bank[c][p][d] = 8'd0;
           end
         end
+      end
+    end
+  endtask
+
+  // a few cells around one place, often on a group boundary or a sector edge, so that every maximum is listed
+  task automatic random_cluster();
+    int centre_c;
+    int centre_p;
+    int centre_d;
+    int c;
+    int p;
+    int d;
+    int edges_c [8] = '{0, 3, 4, 7, 8, 11, 12, 15};
+    int edges_p [4] = '{0, 1, 30, 31};
+    clear_bank();
+    centre_c = $urandom_range(1, 0) == 1 ? edges_c[$urandom_range(7, 0)] : $urandom_range(15, 0);
+    centre_p = $urandom_range(1, 0) == 1 ? edges_p[$urandom_range(3, 0)] : $urandom_range(31, 0);
+    centre_d = $urandom_range(7, 0);
+    for (int n = $urandom_range(8, 2); n > 0; n--) begin
+      c = centre_c + $urandom_range(2, 0) - 1;
+      p = centre_p + $urandom_range(2, 0) - 1;
+      d = centre_d + $urandom_range(2, 0) - 1;
+      if (c >= 0 && c < 16 && p >= 0 && p < 32 && d >= 0 && d < 8) begin
+        bank[c][p][d] = 8'(50 + 10 * $urandom_range(3, 0));
       end
     end
   endtask
@@ -585,7 +625,7 @@ module tb_peak;
       seed = 1;
     end
     if (!$value$plusargs("runs=%d", runs)) begin
-      runs = 300;
+      runs = 1000;
     end
     void'($urandom(seed));
     for (int l = 0; l < 9; l++) begin
@@ -656,11 +696,12 @@ module tb_peak;
       sector_id = 3'($urandom);
       cand_parity = ~cand_parity;
       threshold = random_byte(0, 40);
-      case (run % 5)
+      case (run % 8)
         0: random_bank(100, 0, 255);
         1: random_bank(100, 0, 3);
         2: random_bank(10, 1, 255);
         3: random_bank(60, 250, 255);
+        4, 5, 6: random_cluster();
         default: begin
           clear_bank();
           for (int t = 0; t < 8; t++) begin
@@ -668,8 +709,9 @@ module tb_peak;
           end
         end
       endcase
-      scan_and_check($sformatf("random %0d", run), $urandom_range(30, 9));
       random_table();
+      // every tenth run broadcasts in the cycle after cand_valid, while the first sends are still due
+      scan_and_check($sformatf("random %0d", run), $urandom_range(30, 9), run % 10 == 9);
       random_hits();
       for (int pass = 0; pass < 3; pass++) begin
         int i;
@@ -677,11 +719,13 @@ module tb_peak;
         i = $urandom_range(3, 0);
         j = $urandom_range(3, 0);
         broadcast($sformatf("random %0d pass %0d", run, pass), expect_curvature[i], {sector_id, expect_phi[i]}, expect_dip[i],
-                  1'($urandom), expect_curvature[j], {sector_id, expect_phi[j]} + 8'($urandom_range(2, 0)) - 8'd1, 3'($urandom));
+                  1'($urandom), expect_curvature[j], {sector_id, expect_phi[j]} + 8'($urandom_range(2, 0)) - 8'd1, 3'($urandom),
+                  (pass == 0 && run % 10 == 9) ? 4 : 0);
       end
     end
 
     $display("scan latency %0d cycles after the last word, pass latency %0d cycles after bc_valid", worst_scan_latency, worst_pass_latency);
+    $display("%0d of %0d rescore passes took weight back", reducing_passes, passes);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", checks);
     end else begin
