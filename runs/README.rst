@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a layout or sign-off run that decided something. Slack is at the
+slow corner (SS, 0.63 V, 100 C) in ``func`` with 5% OCV and the locked
+uncertainty; hold is at the fast corner. Placement figures use ideal clocks.
+Area is the standard-cell area without taps and macros. The record of each
+run is the ``.rst`` file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`trial_placement`, first draw
+     - partition
+     - placement
+     - +75.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 56,892
+     - 8,682
+   * - :doc:`trial_placement`, hit buffers moved 0.5 um
+     - partition
+     - placement
+     - +28.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59,699
+     - 8,730
+   * - :doc:`trial_placement`, top without column fences
+     - top
+     - placement
+     - -278
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - :doc:`trial_placement`, top with column assignment
+     - top
+     - placement
+     - +97.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 26,848
+     - 3,673
+
+Other records:
+
+* :doc:`bench_first`: the first pass of the testbench over the RTL, and the
+  held-hit rule that it settled.
+
+The pictures (``*.png``) are drawn by ``scripts/layout_picture.py`` from each
+run's DEF: macros and partitions dark, standard cells coloured by the unit of
+their instance name, pins red.
