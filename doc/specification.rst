@@ -27,18 +27,27 @@ Levels and names
      - instances
      - sign-off configuration
      - planned cells
+     - first synthesis
    * - partition
      - ``htf_sector``
      - ``u_sector0`` to ``u_sector7``
      - ``signoff/htf_sector.toml``
      - 26,000
+     - 47,310
    * - top
      - ``htf_top``
      - one
      - ``signoff/htf_top.toml``
      - 17,000 of its own
+     - about 17,900
 
-Modes are ``func`` and ``shift`` at both levels. The B1 stepping gets its own
+The partition came out at 1.8 times its planned size, mostly in the table
+with its write enables, the peak finder's line buffers and pipeline (about
+5,700 flops) and the rescore's table columns, so the outline follows the
+synthesized size and not the plan's (see Floorplan). The whole block thus
+places about 510,000 cells rather than 225,000, and the locked cell limit of
+the partition (52,000, twice the plan) is the bound that its synthesis keeps
+to. Modes are ``func`` and ``shift`` at both levels. The B1 stepping gets its own
 configurations (``htf_sector_b1``, ``htf_top_b1``).
 
 Clocks and resets
@@ -348,8 +357,18 @@ and its pin edge keeps room for hold buffers.
 
 The partition outline is set from the trial synthesis, from the synthesized
 area with scan plus an allowance for the clock tree, repair and hold buffers,
-so that the placed partition is 54% utilized. The strip then widens or
-narrows to keep 5.5:1.
+so that the placed partition is 54% utilized:
+
+* standard cells 6,903 um2, plus 886 um2 for the scan flops, times 1.15 for
+  the clock tree, repair and hold buffers: 8,957 um2;
+* plus 2,656 um2 of macros, over 0.53 (54% less one point for the taps):
+  21,911 um2;
+* at the plan's shape of 124 : 102, a core of 163.0 x 134.5 um, and a
+  partition of 165.1 x 136.6 um.
+
+The strip then grows to keep about 5.5:1: a die of 203.7 x 1,132.7 um
+(5.56 : 1) with channels of 5.03 um, a west column of 16.2 um and an east
+column of 18.0 um.
 
 Partitions route on M1 to M6 with supply pins on M6. The top routes to M7,
 which runs north to south over the partitions and carries its supply straps
