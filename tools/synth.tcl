@@ -28,7 +28,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # The RTL's clock gates stay as placed, also those whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -effort high
+# The inner stages guide the equivalence check of this netlist and of the
+# placed ones made from it.
+set stages [file join $reports stages]
+file delete -force $stages
+synthesize -effort high -stages $stages
 
 write_netlist -flat $netlist
 report_cell_usage > $reports/cells.rpt
