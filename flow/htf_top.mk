@@ -28,13 +28,19 @@ TOP_LAYOUT_ENV = BLOCK=$(TOP) RESULTS=$(TOP_RESULTS) \
 TOP_FLOW := $(FLOW_LIBRARY) flow/htf_top/setup.tcl constraints/htf_top.func.sdc flow/asap7.mk tools/tools.mk \
   $(PARTITION_LEF) $(call PARTITION_LIB,SS)
 
-.PHONY: views top-synth top-floorplan top-global_place top-place top-early top-clean
+.PHONY: views top-synth top-floorplan top-global_place top-place top-cts top-global_route top-route top-finish \
+  top-gds top-signoff top-early top-early-synth top-clean
 
 views: $(PARTITION_LEF) $(foreach corner,$(VIEW_CORNERS),$(call PARTITION_LIB,$(corner)))
 top-synth: $(TOP_RESULTS)/1_synth.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-global_place: $(TOP_RESULTS)/3_1_global_place.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-global_route: $(TOP_RESULTS)/5_1_global_route.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-finish: $(TOP_RESULTS)/6_finish.odb
+top-gds: $(TOP_RESULTS)/6_finish.gds
 
 $(TOP_RESULTS)/logs $(TOP_RESULTS)/reports $(VIEWS)/logs:
 	mkdir -p $@
@@ -101,9 +107,26 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.inputs
 	$(TOP_LAYOUT_ENV) $(LAYOUT) $(TOP_RESULTS)/logs/3_place.log flow/htf_top/stages/3_2_place.tcl > /dev/null \
 	  || { tail -20 $(TOP_RESULTS)/logs/3_place.log; exit 1; }
 
+# clock trees, routing and fill
+# From the clock tree on, each corner reads the partition's own view beside
+# the cells, and the stages time the slow and fast corners together.
+TOP_CORNER_ENV = BLOCK=$(TOP) RESULTS=$(TOP_RESULTS) MACRO_LEFS=$(PARTITION_LEF) MACRO_LIBS= \
+  SLOW_LIBS='$(SLOW_LIBS) $(call PARTITION_LIB,SS)' FAST_LIBS='$(FAST_LIBS) $(call PARTITION_LIB,FF)'
+TOP_BUILT := $(TOP_FLOW) $(call PARTITION_LIB,FF) flow/htf_top/reports.tcl flow/htf_top/route.tcl
+
+$(eval $(call stamp,$(TOP_RESULTS)/4_cts,$(TOP_RESULTS)/3_place.odb flow/htf_top/stages/4_cts.tcl \
+  flow/htf_top/clock.tcl flow/htf_top/columns.tcl $(TOP_BUILT),$(LAYOUT_DONT_USE)))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_cts.inputs
+	$(TOP_CORNER_ENV) $(LAYOUT) $(TOP_RESULTS)/logs/4_cts.log flow/htf_top/stages/4_cts.tcl > /dev/null \
+	  || { tail -20 $(TOP_RESULTS)/logs/4_cts.log; exit 1; }
+
 # Constraints and taps of the placed top, before routing
 top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/$(TOP).toml -j $(TOP_THREADS) --out $(TOP_RESULTS)/early --early $(TOP_RESULTS)/3_place.def
+
+# Constraints of the synthesized top, with the partition's views, for CI
+top-early-synth: $(TOP_RESULTS)/1_synth.v views
+	signoff run signoff/$(TOP).toml -j $(TOP_THREADS) --out $(TOP_RESULTS)/early_synth --early $(TOP_RESULTS)/1_synth.v
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(VIEWS)
