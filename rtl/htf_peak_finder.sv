@@ -252,10 +252,10 @@ module htf_peak_finder (
 
   logic [ROWS-1:0][3:0]         pair_found;
   logic [ROWS-1:0][3:0][7:0]    pair_score;
-  logic [ROWS-1:0][3:0][2:0]    pair_dip;
+  logic [ROWS-1:0][3:0][1:0]    pair_dip;
   logic [ROWS-1:0][1:0]         quad_found;
   logic [ROWS-1:0][1:0][7:0]    quad_score;
-  logic [ROWS-1:0][1:0][2:0]    quad_dip;
+  logic [ROWS-1:0][1:0][1:0]    quad_dip;
 
   // On equal keys the lower dip wins.
   always_comb begin
@@ -264,11 +264,11 @@ module htf_peak_finder (
         if ({s5_found[r][2 * j + 1], s5_score[r][2 * j + 1]} > {s5_found[r][2 * j], s5_score[r][2 * j]}) begin
           pair_found[r][j] = s5_found[r][2 * j + 1];
           pair_score[r][j] = s5_score[r][2 * j + 1];
-          pair_dip[r][j] = 3'(2 * j + 1);
+          pair_dip[r][j] = 2'(2 * j + 1);
         end else begin
           pair_found[r][j] = s5_found[r][2 * j];
           pair_score[r][j] = s5_score[r][2 * j];
-          pair_dip[r][j] = 3'(2 * j);
+          pair_dip[r][j] = 2'(2 * j);
         end
       end
       for (int j = 0; j < 2; j++) begin
@@ -285,13 +285,13 @@ module htf_peak_finder (
     end
   end
 
-  // best dip of each row, last level
+  // best dip of each row, last level, with the dips of each half counted from its first
   logic                         s6_valid;
   logic [1:0]                   s6_group;
   logic [4:0]                   s6_phi;
   logic [ROWS-1:0][1:0]         s6_found;
   logic [ROWS-1:0][1:0][7:0]    s6_score;
-  logic [ROWS-1:0][1:0][2:0]    s6_dip;
+  logic [ROWS-1:0][1:0][1:0]    s6_dip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,39 +311,33 @@ module htf_peak_finder (
 
   logic [ROWS-1:0]              row_found;
   logic [ROWS-1:0][7:0]         row_score;
-  logic [ROWS-1:0][3:0]         row_curvature;
-  logic [ROWS-1:0][4:0]         row_phi;
   logic [ROWS-1:0][2:0]         row_dip;
 
-  // Cells that are no maximum leave all fields zero.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       if ({s6_found[r][1], s6_score[r][1]} > {s6_found[r][0], s6_score[r][0]}) begin
         row_found[r] = s6_found[r][1];
         row_score[r] = s6_score[r][1];
-        row_dip[r] = s6_dip[r][1];
+        row_dip[r] = {1'b1, s6_dip[r][1]};
       end else begin
         row_found[r] = s6_found[r][0];
         row_score[r] = s6_score[r][0];
-        row_dip[r] = s6_dip[r][0];
+        row_dip[r] = {1'b0, s6_dip[r][0]};
       end
-      row_curvature[r] = {s6_group, 2'b00} + 4'(r) - 4'd1;
-      if (!row_found[r]) begin
-        row_dip[r] = 3'd0;
-        row_curvature[r] = 4'd0;
-      end
-      row_phi[r] = row_found[r] ? s6_phi : 5'd0;
     end
   end
 
   // candidate list
   logic                         s7_valid;
-  logic                         s7_last;
+  logic [1:0]                   s7_group;
+  logic [4:0]                   s7_phi;
   logic [ROWS-1:0]              s7_found;
   logic [ROWS-1:0][7:0]         s7_score;
-  logic [ROWS-1:0][3:0]         s7_curvature;
-  logic [ROWS-1:0][4:0]         s7_phi;
   logic [ROWS-1:0][2:0]         s7_dip;
+  logic                         s7_last;
+  logic [ROWS-1:0][3:0]         item_curvature;
+  logic [ROWS-1:0][4:0]         item_phi;
+  logic [ROWS-1:0][2:0]         item_dip;
   logic                         list_clear;
 
   always_ff @(posedge clk) begin
@@ -355,12 +349,22 @@ module htf_peak_finder (
   end
 
   always_ff @(posedge clk) begin
-    s7_last <= s6_group == 2'd3 && s6_phi == 5'd31;
+    s7_group <= s6_group;
+    s7_phi <= s6_phi;
     s7_found <= row_found;
     s7_score <= row_score;
-    s7_curvature <= row_curvature;
-    s7_phi <= row_phi;
     s7_dip <= row_dip;
+  end
+
+  assign s7_last = s7_group == 2'd3 && s7_phi == 5'd31;
+
+  // A row that holds no maximum leaves all fields of its item zero.
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      item_curvature[r] = s7_found[r] ? {s7_group, 2'b00} + 4'(r) - 4'd1 : 4'd0;
+      item_phi[r] = s7_found[r] ? s7_phi : 5'd0;
+      item_dip[r] = s7_found[r] ? s7_dip[r] : 3'd0;
+    end
   end
 
   assign list_clear = s1_valid && s1_group == 2'd0 && s1_phi == 5'd0;
@@ -373,9 +377,9 @@ module htf_peak_finder (
     .item_last      (s7_last),
     .item_found     (s7_found),
     .item_score     (s7_score),
-    .item_curvature (s7_curvature),
-    .item_phi       (s7_phi),
-    .item_dip       (s7_dip),
+    .item_curvature (item_curvature),
+    .item_phi       (item_phi),
+    .item_dip       (item_dip),
     .cand_valid     (cand_valid),
     .cand_found     (cand_found),
     .cand_score     (cand_score),

@@ -137,12 +137,16 @@ module htf_rescore (
   logic [4:0][10:0]         axial_entry;
   logic [3:0][27:0]         stereo_entry;
 
-  always_comb begin
-    col_curvature = road_curvature[0];
-    if (init_step != 3'd0 && init_step != INIT_LAST) begin
-      col_curvature = curvature[2'(init_step - 3'd1)];
-    end else if (pass_step == PASS_TRACK_ROAD) begin
-      col_curvature = road_curvature[1];
+  // The column port is driven from a register, so each selection is made one cycle ahead.
+  always_ff @(posedge clk) begin
+    if (cand_valid) begin
+      col_curvature <= cand_curvature[0];
+    end else if (init_step != 3'd0 && init_step < 3'd4) begin
+      col_curvature <= curvature[2'(init_step)];
+    end else if (pass_start) begin
+      col_curvature <= bc_valid ? bc_curvature : road_curvature[0];
+    end else if (pass_step == 5'd1) begin
+      col_curvature <= road_curvature[1];
     end
   end
 
@@ -249,7 +253,7 @@ module htf_rescore (
   // lane stage 1: the hit against the roads and the candidates of its superlayer
   logic                     hit_valid;
   logic [3:0]               hit_entry;
-  logic [3:0][3:0]          hit_superlayer;
+  logic [3:0][8:0]          hit_layer;
   logic [3:0][7:0]          hit_phi;
 
   always_ff @(posedge clk) begin
@@ -263,7 +267,9 @@ module htf_rescore (
   always_ff @(posedge clk) begin
     hit_entry <= fetch_entry;
     for (int lane = 0; lane < 4; lane++) begin
-      hit_superlayer[lane] <= hbr_data[lane][11:8];
+      for (int l = 0; l < 9; l++) begin
+        hit_layer[lane][l] <= hbr_data[lane][11:8] == 4'(l);
+      end
       hit_phi[lane] <= hbr_data[lane][7:0];
     end
   end
@@ -272,11 +278,14 @@ module htf_rescore (
   logic [3:0][1:0][1:0]         lane_road_on;
   logic [3:0][3:0][1:0][7:0]    lane_target;
   logic [3:0][3:0][1:0][2:0]    lane_weight;
-  logic [3:0][1:0][1:0][7:0]    road_offset;
+  logic [3:0][7:0]              phi_below;
+  logic [3:0][7:0]              phi_above;
   logic [3:0]                   on_road;
-  logic [3:0][3:0][3:0]         hit_weight;
+  logic [3:0]                   to_flag;
+  logic [3:0][3:0][1:0][2:0]    hit_weight;
+  logic [3:0][15:0]             flag;
 
-  // Axial superlayers have no branch 1, so it stays off for them.
+  // Axial superlayers have no branch 1, so it stays off for them. Superlayers above 8 select nothing.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_road_base[lane] = '0;
@@ -284,7 +293,7 @@ module htf_rescore (
       lane_target[lane] = '0;
       lane_weight[lane] = '0;
       for (int j = 0; j < 5; j++) begin
-        if (hit_superlayer[lane] == 4'(2 * j)) begin
+        if (hit_layer[lane][2 * j]) begin
           for (int r = 0; r < 2; r++) begin
             lane_road_base[lane][r][0] = road_axial_base[r][j];
             lane_road_on[lane][r][0] = road_axial_on[r][j];
@@ -296,7 +305,7 @@ module htf_rescore (
         end
       end
       for (int j = 0; j < 4; j++) begin
-        if (hit_superlayer[lane] == 4'(2 * j + 1)) begin
+        if (hit_layer[lane][2 * j + 1]) begin
           for (int r = 0; r < 2; r++) begin
             lane_road_base[lane][r] = road_stereo_base[r][j];
             lane_road_on[lane][r] = road_stereo_on[r][j];
@@ -310,60 +319,55 @@ module htf_rescore (
     end
   end
 
+  // A flag set in stage 2 belongs to the entry before, so stage 1 may read the flags of its own entry.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       on_road[lane] = 1'b0;
+      phi_below[lane] = hit_phi[lane] - 8'd1;
+      phi_above[lane] = hit_phi[lane] + 8'd1;
       for (int r = 0; r < 2; r++) begin
         for (int b = 0; b < 2; b++) begin
-          road_offset[lane][r][b] = hit_phi[lane] - lane_road_base[lane][r][b];
-          if (lane_road_on[lane][r][b] && (road_offset[lane][r][b] == 8'd0 || road_offset[lane][r][b] == 8'd1 || road_offset[lane][r][b] == 8'd255)) begin
+          if (lane_road_on[lane][r][b] && (hit_phi[lane] == lane_road_base[lane][r][b] || phi_below[lane] == lane_road_base[lane][r][b] || phi_above[lane] == lane_road_base[lane][r][b])) begin
             on_road[lane] = 1'b1;
           end
         end
       end
+      to_flag[lane] = hit_valid && hit_voted[lane][hit_entry] && !flag[lane][hit_entry] && on_road[lane];
       for (int i = 0; i < 4; i++) begin
-        hit_weight[lane][i] = 4'd0;
         for (int b = 0; b < 2; b++) begin
-          if (hit_phi[lane] == lane_target[lane][i][b]) begin
-            hit_weight[lane][i] = hit_weight[lane][i] + {1'b0, lane_weight[lane][i][b]};
-          end
+          hit_weight[lane][i][b] = (hit_phi[lane] == lane_target[lane][i][b]) ? lane_weight[lane][i][b] : 3'd0;
         end
       end
     end
   end
 
   // lane stage 2: flag and sum over the lanes
-  logic                     mark_valid;
-  logic [3:0]               mark_entry;
-  logic [3:0]               mark_road;
-  logic [3:0][3:0][3:0]     mark_weight;
-  logic [3:0][15:0]         flag;
-  logic [3:0]               newly_flagged;
-  logic [3:0][5:0]          lane_sum;
+  logic [3:0]                   mark_flag;
+  logic [3:0]                   mark_entry;
+  logic [3:0][3:0][1:0][2:0]    mark_weight;
+  logic [3:0][5:0]              lane_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mark_valid <= 1'b0;
+      mark_flag <= '0;
     end else begin
-      mark_valid <= hit_valid;
+      mark_flag <= to_flag;
     end
   end
 
   always_ff @(posedge clk) begin
     mark_entry <= hit_entry;
-    mark_road <= on_road;
     mark_weight <= hit_weight;
   end
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      newly_flagged[lane] = mark_valid && hit_voted[lane][mark_entry] && !flag[lane][mark_entry] && mark_road[lane];
-    end
     for (int i = 0; i < 4; i++) begin
       lane_sum[i] = 6'd0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (newly_flagged[lane]) begin
-          lane_sum[i] = lane_sum[i] + {2'b00, mark_weight[lane][i]};
+        for (int b = 0; b < 2; b++) begin
+          if (mark_flag[lane]) begin
+            lane_sum[i] = lane_sum[i] + {3'b000, mark_weight[lane][i][b]};
+          end
         end
       end
     end
@@ -376,34 +380,25 @@ module htf_rescore (
       flag <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (newly_flagged[lane]) begin
+        if (mark_flag[lane]) begin
           flag[lane][mark_entry] <= 1'b1;
         end
       end
     end
   end
 
-  // lane stage 3: weights taken back over the pass
-  logic                     sum_valid;
+  // lane stage 3: weights taken back over the pass, zero while no hit is flagged
   logic [3:0][5:0]          sum_weight;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= mark_valid;
-    end
-  end
 
   always_ff @(posedge clk) begin
     sum_weight <= lane_sum;
   end
 
   always_ff @(posedge clk) begin
-    if (pass_step == 5'd1) begin
-      taken <= '0;
-    end else if (sum_valid) begin
-      for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++) begin
+      if (pass_step == 5'd1) begin
+        taken[i] <= 10'd0;
+      end else begin
         taken[i] <= taken[i] + {4'd0, sum_weight[i]};
       end
     end
