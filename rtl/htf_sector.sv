@@ -132,6 +132,7 @@ module htf_sector #(
   logic       clear_busy;
   logic       scan_active;
   logic       scan_bank;
+  logic [1:0] scan_read;
   logic [6:0] sequence_address;
   logic [1:0] rotation;
 
@@ -151,6 +152,7 @@ module htf_sector #(
     .clear_busy       (clear_busy),
     .scan_active      (scan_active),
     .scan_bank        (scan_bank),
+    .scan_read        (scan_read),
     .sequence_address (sequence_address),
     .rotation         (rotation)
   );
@@ -273,15 +275,14 @@ module htf_sector #(
   end
 
   // table
-  logic             table_write;
-  logic [3:0][3:0]  table_superlayer;
-  logic [3:0][1:0]  table_row;
-  logic [3:0]       table_branch;
-  logic [3:0][7:0]  table_offset;
-  logic [3:0][2:0]  table_weight;
-  logic [3:0][2:0]  table_dip;
-  logic [3:0]       column_curvature;
-  logic [8:0][27:0] column_entry;
+  logic                 table_write;
+  logic [3:0][8:0][3:0] table_select;
+  logic [3:0]           table_branch;
+  logic [3:0][7:0]      table_offset;
+  logic [3:0][2:0]      table_weight;
+  logic [3:0][2:0]      table_dip;
+  logic [3:0]           column_curvature;
+  logic [8:0][27:0]     column_entry;
 
   // Scan enable drives the gates' test enable directly, as the scan flops' enables do.
   htf_table u_table (
@@ -291,8 +292,7 @@ module htf_sector #(
     .write_valid      (table_write),
     .write_address    (cfg_addr_q),
     .write_data       (cfg_data_q),
-    .read_superlayer  (table_superlayer),
-    .read_row         (table_row),
+    .read_select      (table_select),
     .read_branch      (table_branch),
     .read_offset      (table_offset),
     .read_weight      (table_weight),
@@ -325,8 +325,7 @@ module htf_sector #(
       .slot_branch      (slot_branch[lane]),
       .slot_phi         (slot_phi[lane]),
       .slot_bank        (slot_bank[lane]),
-      .table_superlayer (table_superlayer[macro]),
-      .table_row        (table_row[macro]),
+      .table_select     (table_select[macro]),
       .table_branch     (table_branch[macro]),
       .table_offset     (table_offset[macro]),
       .table_weight     (table_weight[macro]),
@@ -358,7 +357,7 @@ module htf_sector #(
         .vote_mask        (vote_mask[macro]),
         .vote_weight      (vote_weight[macro]),
         .clear_write      (clearing),
-        .scan_read        (scan_active && (scan_bank == 1'(bank))),
+        .scan_read        (scan_read[bank]),
         .sequence_address (sequence_address),
         .read_enable      (read_enable),
         .read_address     (read_address),

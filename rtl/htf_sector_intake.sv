@@ -36,27 +36,43 @@ module htf_sector_intake #(
   } queued_hit_t;
 
   logic [1:0][COUNT_WIDTH-1:0]     kept_count;
-  logic [COUNT_WIDTH-1:0]          first_count;
-  logic [COUNT_WIDTH-1:0]          second_count;
+  logic [1:0]                      room;
+  logic [1:0]                      room_behind;
+  logic [1:0][LANE_WIDTH-1:0]      next_lane;
+  logic [1:0][LANE_WIDTH-1:0]      behind_lane;
+  logic [1:0]                      slot_open;
   logic                            first_keep;
   logic                            second_keep;
+  logic                            second_behind;
   logic [1:0]                      slot_keep;
   logic [1:0]                      slot_full;
   logic [1:0][LANE_WIDTH-1:0]      slot_lane;
   queued_hit_t [1:0]               slot_hit;
 
   // keep decision, slot 0 first
-  assign first_count = kept_count[hit_parity[0]];
-  assign first_keep = hit_valid[0] && intake_open[hit_parity[0]] && (first_count < COUNT_WIDTH'(CAPACITY));
-  assign second_count = kept_count[hit_parity[1]]
-                        + COUNT_WIDTH'(first_keep && (hit_parity[0] == hit_parity[1]));
-  assign second_keep = hit_valid[1] && intake_open[hit_parity[1]] && (second_count < COUNT_WIDTH'(CAPACITY));
+  // Room and lane are decoded for both halves from the counts alone, so that the slot parities
+  // and slot 0's decision only select among them.
+  for (genvar half = 0; half < 2; half++) begin : g_room
+    logic [COUNT_WIDTH-1:0] count_behind;
+
+    assign count_behind = kept_count[half] + COUNT_WIDTH'(1);
+    assign room[half] = kept_count[half] < COUNT_WIDTH'(CAPACITY);
+    assign room_behind[half] = count_behind < COUNT_WIDTH'(CAPACITY);
+    assign next_lane[half] = LANE_WIDTH'(kept_count[half] % COUNT_WIDTH'(N_LANES));
+    assign behind_lane[half] = LANE_WIDTH'(count_behind % COUNT_WIDTH'(N_LANES));
+  end
+
+  assign slot_open[0] = hit_valid[0] && intake_open[hit_parity[0]];
+  assign slot_open[1] = hit_valid[1] && intake_open[hit_parity[1]];
+  assign first_keep = slot_open[0] && room[hit_parity[0]];
+  assign second_behind = first_keep && (hit_parity[0] == hit_parity[1]);
+  assign second_keep = slot_open[1] && (second_behind ? room_behind[hit_parity[1]] : room[hit_parity[1]]);
 
   assign slot_keep = {second_keep, first_keep};
-  assign slot_full[0] = hit_valid[0] && intake_open[hit_parity[0]] && !first_keep;
-  assign slot_full[1] = hit_valid[1] && intake_open[hit_parity[1]] && !second_keep;
-  assign slot_lane[0] = LANE_WIDTH'(first_count % COUNT_WIDTH'(N_LANES));
-  assign slot_lane[1] = LANE_WIDTH'(second_count % COUNT_WIDTH'(N_LANES));
+  assign slot_full[0] = slot_open[0] && !first_keep;
+  assign slot_full[1] = slot_open[1] && !second_keep;
+  assign slot_lane[0] = next_lane[hit_parity[0]];
+  assign slot_lane[1] = second_behind ? behind_lane[hit_parity[1]] : next_lane[hit_parity[1]];
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     assign slot_hit[slot] = '{half: hit_parity[slot],
@@ -141,12 +157,17 @@ module htf_sector_intake #(
     end
   end
 
-  // hits reach only open halves
+  // hits reach only open halves, and a half never holds more than its capacity
   always_ff @(posedge clk) begin
     if (reset_n) begin
       for (int slot = 0; slot < 2; slot++) begin
         assert (!(hit_valid[slot] && !intake_open[hit_parity[slot]]))
           else $error("hit in slot %0d for closed half %0d", slot, hit_parity[slot]);
+      end
+
+      for (int half = 0; half < 2; half++) begin
+        assert (kept_count[half] <= COUNT_WIDTH'(CAPACITY))
+          else $error("half %0d kept more than %0d hits", half, CAPACITY);
       end
     end
   end

@@ -22,6 +22,7 @@ module htf_sector_schedule (
   output logic       clear_busy,
   output logic       scan_active,
   output logic       scan_bank,
+  output logic [1:0] scan_read,
   output logic [6:0] sequence_address,
 
   output logic [1:0] rotation
@@ -49,9 +50,19 @@ module htf_sector_schedule (
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
     assign open_event[parity] = open && (open_parity == 1'(parity));
     assign scan_start[parity] = window_active[parity] && (phase[parity] == SCAN_PHASE - 10'd1);
-    assign purge[parity] = window_active[parity] && (phase[parity] == PURGE_PHASE);
-    assign release_half[parity] = window_active[parity] && (phase[parity] == RELEASE_PHASE);
     assign intake_open[parity] = open_event[parity] || intake_late[parity];
+
+    // Purge and release fan out to every lane, so they come straight from flip-flops that
+    // decode the phase one cycle ahead.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        purge[parity] <= 1'b0;
+        release_half[parity] <= 1'b0;
+      end else begin
+        purge[parity] <= window_active[parity] && !open_event[parity] && (phase[parity] == PURGE_PHASE - 10'd1);
+        release_half[parity] <= window_active[parity] && !open_event[parity] && (phase[parity] == RELEASE_PHASE - 10'd1);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -106,6 +117,7 @@ module htf_sector_schedule (
       clear_tail <= 2'd0;
       scan_active <= 1'b0;
       scan_bank <= 1'b0;
+      scan_read <= 2'd0;
       sequence_address <= '0;
     end else begin
       clear_tail <= {clear_tail[0], clearing};
@@ -117,8 +129,10 @@ module htf_sector_schedule (
       if (scan_start[0] || scan_start[1]) begin
         scan_active <= 1'b1;
         scan_bank <= scan_start[1];
+        scan_read <= {scan_start[1], !scan_start[1]};
       end else if (scan_last) begin
         scan_active <= 1'b0;
+        scan_read <= 2'd0;
       end
 
       if (clearing || scan_active) begin

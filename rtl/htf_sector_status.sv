@@ -30,15 +30,14 @@ module htf_sector_status #(
   localparam logic [7:0] THRESHOLD_ADDRESS = 8'd255;
   localparam int VOTED_WIDTH = $clog2(N_LANES + 1);
   localparam int DEADLINE_WIDTH = $clog2(17 * N_LANES + 1);
+  localparam int SEGMENTS = 4;
 
   logic                      addressed;
   logic                      write_here;
   logic [VOTED_WIDTH-1:0]    voted_sum;
   logic [DEADLINE_WIDTH-1:0] deadline_sum;
-  logic [31:0]               kept_count;
-  logic [31:0]               full_count;
-  logic [31:0]               voted_count;
-  logic [31:0]               deadline_count;
+  logic [3:0][7:0]           count_increment;
+  logic [3:0][31:0]          count;
 
   // configuration writes
   assign addressed = config_sector == sector_id;
@@ -81,30 +80,65 @@ module htf_sector_status #(
   endfunction
 
   // hit counters
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      kept_count <= '0;
-      full_count <= '0;
-      voted_count <= '0;
-      deadline_count <= '0;
-    end else begin
-      kept_count <= kept_count + 32'(kept_increment);
-      full_count <= full_count + 32'(full_increment);
-      voted_count <= voted_count + 32'(voted_sum);
-      deadline_count <= deadline_count + 32'(deadline_sum);
+  // A counter is four 8-bit segments. The carry out of the lowest segment is registered, and
+  // each upper segment keeps a flag that it is all ones, so the carry reaches every segment
+  // through a few gates and no adder is wider than 8 bits. A read adds the pending carry, so
+  // the value read is exact.
+  assign count_increment[0] = 8'(kept_increment);
+  assign count_increment[1] = 8'(full_increment);
+  assign count_increment[2] = 8'(voted_sum);
+  assign count_increment[3] = 8'(deadline_sum);
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_counter
+    logic [SEGMENTS-1:0][7:0] segment;
+    logic [SEGMENTS-1:0][7:0] segment_sum;
+    logic [SEGMENTS-1:1]      segment_full;
+    logic [SEGMENTS-1:1]      segment_carry;
+    logic [8:0]               low_sum;
+    logic                     carry;
+
+    assign low_sum = {1'b0, segment[0]} + 9'(count_increment[counter]);
+    assign segment_sum[0] = low_sum[7:0];
+    assign segment_carry[1] = carry;
+
+    for (genvar index = 1; index < SEGMENTS; index++) begin : g_segment
+      if (index > 1) begin : g_chain
+        assign segment_carry[index] = segment_carry[index - 1] && segment_full[index - 1];
+      end
+
+      assign segment_sum[index] = segment[index] + 8'(segment_carry[index]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        segment <= '0;
+        segment_full <= '0;
+        carry <= 1'b0;
+      end else begin
+        segment <= segment_sum;
+        carry <= low_sum[8];
+
+        for (int index = 1; index < SEGMENTS; index++) begin
+          segment_full[index] <= segment_sum[index] == 8'hff;
+        end
+      end
+    end
+
+    assign count[counter] = {segment_sum[SEGMENTS-1:1], segment[0]};
+
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        for (int index = 1; index < SEGMENTS; index++) begin
+          assert (segment_full[index] == (segment[index] == 8'hff))
+            else $error("counter %0d: flag of segment %0d out of step", counter, index);
+        end
+      end
     end
   end
 
   // counter read
   assign read_valid = config_valid && !config_write && addressed;
 
-  always_comb begin
-    case (config_address[1:0])
-      2'd0: read_data = kept_count;
-      2'd1: read_data = full_count;
-      2'd2: read_data = voted_count;
-      default: read_data = deadline_count;
-    endcase
-  end
+  assign read_data = count[config_address[1:0]];
 
 endmodule

@@ -1,25 +1,25 @@
 // Vote table: 144 entries T[l][c] written over the configuration bus. Axial superlayers keep
-// only o_0 and w_0. Read port m serves the lane that uses macro m in that cycle, so it only
-// needs the 36 entries with c mod 4 == m. The column port gives T[l][c] of all superlayers for
-// one curvature. The registers of each superlayer run on their own gated clock.
+// only o_0 and w_0. Every entry runs on its own gated clock, so a write loads only that entry
+// and the registers need no load enable. Read port m serves the lane that uses macro m in that
+// cycle, so it only needs the 36 entries with c mod 4 == m; its select comes one-hot from the
+// vote pipe. The column port gives T[l][c] of all superlayers for one curvature.
 module htf_table (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             test_enable,
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 test_enable,
 
-  input  logic             write_valid,
-  input  logic [7:0]       write_address,
-  input  logic [27:0]      write_data,
+  input  logic                 write_valid,
+  input  logic [7:0]           write_address,
+  input  logic [27:0]          write_data,
 
-  input  logic [3:0][3:0]  read_superlayer,
-  input  logic [3:0][1:0]  read_row,
-  input  logic [3:0]       read_branch,
-  output logic [3:0][7:0]  read_offset,
-  output logic [3:0][2:0]  read_weight,
-  output logic [3:0][2:0]  read_dip,
+  input  logic [3:0][8:0][3:0] read_select,
+  input  logic [3:0]           read_branch,
+  output logic [3:0][7:0]      read_offset,
+  output logic [3:0][2:0]      read_weight,
+  output logic [3:0][2:0]      read_dip,
 
-  input  logic [3:0]       column_curvature,
-  output logic [8:0][27:0] column_entry
+  input  logic [3:0]           column_curvature,
+  output logic [8:0][27:0]     column_entry
 );
 
   typedef struct packed {
@@ -37,59 +37,39 @@ module htf_table (
   // Reset loads zero through the write path, so the registers need no reset gate of their own.
   assign load_word = reset_n ? write_data : '0;
 
-  // storage per superlayer
+  // storage per entry
   for (genvar superlayer = 0; superlayer < 9; superlayer++) begin : g_superlayer
-    logic        selected;
-    logic        gated_clk;
-    logic [15:0] load;
+    for (genvar curvature = 0; curvature < 16; curvature++) begin : g_curvature
+      logic load;
+      logic gated_clk;
 
-    assign selected = write_valid && (write_address[7:4] == 4'(superlayer));
+      assign load = !reset_n || (write_valid && (write_address == 8'(16 * superlayer + curvature)));
 
-    for (genvar curvature = 0; curvature < 16; curvature++) begin : g_load
-      assign load[curvature] = !reset_n || (selected && (write_address[3:0] == 4'(curvature)));
-    end
+      // The gate stays open during reset so that the synchronous reset reaches the registers.
+      htf_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+      );
 
-    // The gate stays open during reset so that the synchronous reset reaches the registers.
-    htf_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (selected || !reset_n),
-      .test_enable (test_enable),
-      .gated_clk   (gated_clk)
-    );
+      if (superlayer % 2 == 0) begin : g_axial
+        logic [10:0] stored;
 
-    if (superlayer % 2 == 0) begin : g_axial
-      logic [15:0][7:0] offset0;
-      logic [15:0][2:0] weight0;
-
-      always_ff @(posedge gated_clk) begin
-        for (int curvature = 0; curvature < 16; curvature++) begin
-          if (load[curvature]) begin
-            offset0[curvature] <= load_word[7:0];
-            weight0[curvature] <= load_word[10:8];
-          end
+        always_ff @(posedge gated_clk) begin
+          stored <= load_word[10:0];
         end
-      end
 
-      for (genvar curvature = 0; curvature < 16; curvature++) begin : g_curvature
-        assign entry[superlayer][curvature] = '{dip1: 3'd0,
-                                                weight1: 3'd0,
-                                                offset1: 8'd0,
-                                                dip0: 3'd0,
-                                                weight0: weight0[curvature],
-                                                offset0: offset0[curvature]};
-      end
-    end else begin : g_stereo
-      entry_t [15:0] stored;
+        assign entry[superlayer][curvature] = {17'd0, stored};
+      end else begin : g_stereo
+        entry_t stored;
 
-      always_ff @(posedge gated_clk) begin
-        for (int curvature = 0; curvature < 16; curvature++) begin
-          if (load[curvature]) begin
-            stored[curvature] <= load_word;
-          end
+        always_ff @(posedge gated_clk) begin
+          stored <= load_word;
         end
-      end
 
-      assign entry[superlayer] = stored;
+        assign entry[superlayer][curvature] = stored;
+      end
     end
   end
 
@@ -101,8 +81,9 @@ module htf_table (
       selected_entry = '0;
 
       for (int superlayer = 0; superlayer < 9; superlayer++) begin
-        if (read_superlayer[macro] == 4'(superlayer)) begin
-          selected_entry = entry[superlayer][{read_row[macro], 2'(macro)}];
+        for (int row = 0; row < 4; row++) begin
+          selected_entry = selected_entry
+                           | ({$bits(entry_t){read_select[macro][superlayer][row]}} & entry[superlayer][4 * row + macro]);
         end
       end
     end
@@ -113,8 +94,21 @@ module htf_table (
   end
 
   // column port
+  logic [15:0] column_select;
+
+  for (genvar curvature = 0; curvature < 16; curvature++) begin : g_column_select
+    assign column_select[curvature] = column_curvature == 4'(curvature);
+  end
+
   for (genvar superlayer = 0; superlayer < 9; superlayer++) begin : g_column
-    assign column_entry[superlayer] = entry[superlayer][column_curvature];
+    always_comb begin
+      column_entry[superlayer] = '0;
+
+      for (int curvature = 0; curvature < 16; curvature++) begin
+        column_entry[superlayer] = column_entry[superlayer]
+                                   | ({$bits(entry_t){column_select[curvature]}} & entry[superlayer][curvature]);
+      end
+    end
   end
 
 endmodule

@@ -42,9 +42,16 @@ module htf_vote_lane (
 
   logic [1:0][4:0] written_count;
   logic [1:0][4:0] fetched_count;
+  logic [1:0][4:0] unfetched_count;
 
   logic [31:0]     order;
+  logic [31:0]     order_held;
+  logic [31:0]     order_shifted;
   logic [5:0]      order_count;
+  logic            order_pending;
+  logic [5:0]      count_purged;
+  logic [5:0]      count_fetched;
+  logic [5:0]      count_kept;
   logic            order_head;
 
   logic            fetch_pending;
@@ -78,7 +85,6 @@ module htf_vote_lane (
   assign buffer_write_hit = {write_superlayer, write_phi};
 
   // start or drop the prefetched hit
-  assign current_last = current_valid && (current_slot == {current_superlayer[0], 4'hf});
   assign prefetch_fits = prefetch_superlayer[0] ? stereo_start_ok[prefetch_half] : axial_start_ok[prefetch_half];
   assign start = prefetch_valid && prefetch_fits && (!current_valid || current_last);
   assign drop = prefetch_valid && !prefetch_fits;
@@ -86,22 +92,46 @@ module htf_vote_lane (
   // fetch in kept order
   assign purging = purge[0] || purge[1];
   assign purge_half = purge[1];
-  assign purge_count = written_count[purge_half] - fetched_count[purge_half];
+  assign purge_count = unfetched_count[purge_half];
   assign order_head = order[0];
-  assign fetch_issue = (order_count != 6'd0) && !rescore_read && !fetch_pending && !purging
+  assign fetch_issue = order_pending && !rescore_read && !fetch_pending && !purging
                        && (!prefetch_valid || start || drop);
 
   assign buffer_read_enable = rescore_read || fetch_issue;
   assign buffer_read_address = rescore_read ? rescore_address : {order_head, fetched_count[order_head][3:0]};
 
   // order of kept hits
+  // The fetch is decided late in the cycle, so the count and its non-zero flag are prepared
+  // for both outcomes and the fetch only selects. After a purge only the other half's
+  // unfetched hits are left, so that half's own count gives the new count.
+  assign count_purged = 6'(unfetched_count[!purge_half]) + 6'(write_valid);
+  assign count_fetched = order_count - 6'(!write_valid);
+  assign count_kept = order_count + 6'(write_valid);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       order_count <= 6'd0;
+      order_pending <= 1'b0;
     end else if (purging) begin
-      order_count <= order_count - 6'(purge_count) + 6'(write_valid);
+      order_count <= count_purged;
+      order_pending <= write_valid || (unfetched_count[!purge_half] != 5'd0);
+    end else if (fetch_issue) begin
+      order_count <= count_fetched;
+      order_pending <= write_valid || (order_count != 6'd1);
     end else begin
-      order_count <= order_count - 6'(fetch_issue) + 6'(write_valid);
+      order_count <= count_kept;
+      order_pending <= write_valid || order_pending;
+    end
+  end
+
+  // The write position is decoded for both outcomes of the fetch, which is decided late.
+  for (genvar position = 0; position < 32; position++) begin : g_order
+    assign order_held[position] = (write_valid && (5'(order_count) == 5'(position))) ? write_half : order[position];
+
+    if (position == 31) begin : g_last
+      assign order_shifted[position] = (write_valid && (5'(order_count) == 5'(position + 1))) ? write_half : 1'b0;
+    end else begin : g_inner
+      assign order_shifted[position] = (write_valid && (5'(order_count) == 5'(position + 1))) ? write_half : order[position + 1];
     end
   end
 
@@ -109,21 +139,20 @@ module htf_vote_lane (
   always_ff @(posedge clk) begin
     if (purging) begin
       order <= {32{!purge_half}};
+    end else if (fetch_issue) begin
+      order <= order_shifted;
     end else begin
-      order <= fetch_issue ? {1'b0, order[31:1]} : order;
-
-      if (write_valid) begin
-        order[5'(order_count - 6'(fetch_issue))] <= write_half;
-      end
+      order <= order_held;
     end
   end
 
-  // written and fetched counts per half
+  // written, fetched and unfetched counts per half
   for (genvar half = 0; half < 2; half++) begin : g_half
     always_ff @(posedge clk) begin
       if (!reset_n || release_half[half]) begin
         written_count[half] <= 5'd0;
         fetched_count[half] <= 5'd0;
+        unfetched_count[half] <= 5'd0;
         voted[half] <= 16'd0;
       end else begin
         if (write_valid && (write_half == 1'(half))) begin
@@ -134,6 +163,16 @@ module htf_vote_lane (
           fetched_count[half] <= written_count[half];
         end else if (fetch_issue && (order_head == 1'(half))) begin
           fetched_count[half] <= fetched_count[half] + 5'd1;
+        end
+
+        if (purge[half]) begin
+          unfetched_count[half] <= 5'(write_valid && (write_half == 1'(half)));
+        end else if (write_valid && (write_half == 1'(half))) begin
+          if (!(fetch_issue && (order_head == 1'(half)))) begin
+            unfetched_count[half] <= unfetched_count[half] + 5'd1;
+          end
+        end else if (fetch_issue && (order_head == 1'(half))) begin
+          unfetched_count[half] <= unfetched_count[half] - 5'd1;
         end
 
         if (start && (prefetch_half == 1'(half))) begin
@@ -174,17 +213,22 @@ module htf_vote_lane (
   end
 
   // current hit and its slots
+  // The last slot is flagged a cycle ahead, to keep the slot compare out of the fetch decision.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       current_valid <= 1'b0;
       current_slot <= 5'd0;
+      current_last <= 1'b0;
     end else if (start) begin
       current_valid <= 1'b1;
       current_slot <= 5'd0;
+      current_last <= 1'b0;
     end else if (current_last) begin
       current_valid <= 1'b0;
+      current_last <= 1'b0;
     end else if (current_valid) begin
       current_slot <= current_slot + 5'd1;
+      current_last <= current_slot == {current_superlayer[0], 4'he};
     end
   end
 
@@ -217,6 +261,15 @@ module htf_vote_lane (
   // lane checks
   always_ff @(posedge clk) begin
     if (reset_n) begin
+      assert (order_pending == (order_count != 6'd0))
+        else $error("order flag out of step with its count");
+
+      assert (order_count == 6'(unfetched_count[0]) + 6'(unfetched_count[1]))
+        else $error("order count out of step with the unfetched counts");
+
+      assert (current_last == (current_valid && (current_slot == {current_superlayer[0], 4'hf})))
+        else $error("last-slot flag out of step with the slot");
+
       assert (!(write_valid && written_count[write_half] == 5'd16))
         else $error("hit buffer half %0d written beyond 16 entries", write_half);
 
@@ -232,6 +285,8 @@ module htf_vote_lane (
           else $error("fetch of half %0d in flight at its release", half);
         assert (!(release_half[half] && (written_count[half] != fetched_count[half])))
           else $error("unfetched hits of half %0d at its release", half);
+        assert (unfetched_count[half] == written_count[half] - fetched_count[half])
+          else $error("unfetched count of half %0d out of step", half);
       end
     end
   end
