@@ -83,6 +83,37 @@ proc instances_of {master} {
     return [lsort -dictionary $found]
 }
 
+# Each macro then moves by less than a track, so that its pins lie on the
+# M4 tracks and halfway between two M5 tracks, inside the core. The router
+# finds no access to a pin off the M4 tracks, and a via that it drops onto a
+# pin under an M5 track breaks the spacing to the macro's own M4 supply
+# stripes, which start 48 nm behind the pins.
+proc put_on_tracks {name} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set inst [$block findInst $name]
+    set pin [[$inst findITerm rclk] getBBox]
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    set m4 [$tech findLayer M4]
+    set m5 [$tech findLayer M5]
+    set m4_first [lindex [[$block findTrackGrid $m4] getGridY] 0]
+    set m5_first [lindex [[$block findTrackGrid $m5] getGridX] 0]
+    set up [expr {($m4_first - ([$pin yMin] + [$pin yMax]) / 2) % [$m4 getPitch]}]
+    set right [expr {($m5_first + [$m5 getPitch] / 2 - ([$pin xMin] + [$pin xMax]) / 2) % [$m5 getPitch]}]
+    if {[$box yMax] + $up > [$core yMax]} {
+        set up [expr {$up - [$m4 getPitch]}]
+    }
+    if {[$box xMax] + $right > [$core xMax]} {
+        set right [expr {$right - [$m5 getPitch]}]
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $right}] [expr {$y + $up}]
+    $inst setPlacementStatus $status
+}
+
 set bank_macros [instances_of fakeregfile_128x64]
 set buffer_macros [instances_of fakeregfile_32x46]
 
@@ -97,6 +128,8 @@ foreach {bank y} [list [lrange $bank_macros 0 3] $y_north [lrange $bank_macros 4
     foreach {left right} $bank {
         place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
         place_macro -macro_name $right -location [list [expr {$x + $bank_width + $channel}] $y] -orientation R0 -exact
+        put_on_tracks $left
+        put_on_tracks $right
         set x [expr {$x + $pair_width + $gap}]
     }
 }
@@ -109,6 +142,8 @@ set y_buffers [expr {$margin + ($core_height - 2 * $buffer_height) / 2}]
 foreach {upper lower} $buffer_macros {
     place_macro -macro_name $upper -location [list $x_buffers [expr {$y_buffers + $buffer_height}]] -orientation MY -exact
     place_macro -macro_name $lower -location [list $x_buffers $y_buffers] -orientation MY -exact
+    put_on_tracks $upper
+    put_on_tracks $lower
     set x_buffers [expr {$x_buffers + $buffer_width + $channel}]
 }
 
@@ -126,6 +161,20 @@ foreach name [concat $bank_macros $buffer_macros] {
         set strip [list [expr {$x0 - $halo - $reserve}] $y0 [expr {$x0 - $halo}] $y1]
     }
     create_blockage -region $strip -soft
+}
+
+# M5 is blocked for 150 nm behind each pin edge. A via that the router
+# drops there puts its M4 landing onto the macro's supply stripes.
+set m5 [[ord::get_db_tech] findLayer M5]
+set depth [expr {round(0.15 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach name [concat $bank_macros $buffer_macros] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $depth}] [$box yMin] [$box xMax] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $depth}] [$box yMax]
+    }
 }
 
 # taps
@@ -153,8 +202,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# The register files draw 6 to 8 mW each, which the sign-off takes from the
+# middle of their 96 nm M4 stripes. Under the core's M5 straps alone, 5.4 um
+# apart, the hit buffers dropped 2.2 % of the supply. M5 straps across every
+# macro at 1.08 um bring that to about 0.7 %.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_.*} -halo $halo
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 pdngen
 
 # pins

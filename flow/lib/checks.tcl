@@ -102,3 +102,70 @@ proc flow::require_supplies {args} {
         }
     }
 }
+
+# Worst setup slack is no worse than the given bound, in the session's time
+# unit: a stage stops here rather than hand a far miss to the next one.
+proc flow::require_setup {least} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$worst < $least} {
+        error [format "setup misses by %.1f, more than the %.1f that the next stage may mend" [expr {-$worst}] [expr {-$least}]]
+    }
+}
+
+# The router's checker finds no violation on the detailed routes. The
+# count is taken from its report.
+proc flow::require_routed {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    if {$count} {
+        error "$count routing violations, see $report"
+    }
+}
+
+# Every site of every row is taken by a cell or a filler: no gap is left.
+# Rows that a macro splits share a height, so each height compares the
+# length that its rows offer with the length that cells cover.
+proc flow::require_filled {} {
+    set block [ord::get_db_block]
+    set offered {}
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict incr offered [$box yMin] [$box dx]
+        dict set spans [$box yMin] {}
+    }
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+            if {[dict exists $spans $y]} {
+                dict lappend spans $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set short {}
+    dict for {y list} $spans {
+        set covered 0
+        set reach -1
+        foreach span [lsort -integer -index 0 $list] {
+            lassign $span x0 x1
+            set x0 [expr {max($x0, $reach)}]
+            if {$x1 > $x0} {
+                incr covered [expr {$x1 - $x0}]
+                set reach $x1
+            }
+        }
+        if {$covered < [dict get $offered $y]} {
+            lappend short $y
+        }
+    }
+    if {[llength $short]} {
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        error "[llength $short] row heights have gaps, the first at y = [expr {double([lindex $short 0]) / $dbu}] um"
+    }
+}

@@ -5,8 +5,8 @@ namespace eval flow {}
 proc flow::report_placed {prefix} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set counts [dict create cells 0 taps 0 macros 0]
-    set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+    set counts [dict create cells 0 taps 0 macros 0 fill 0]
+    set areas [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -14,6 +14,8 @@ proc flow::report_placed {prefix} {
             set kind macros
         } elseif {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
             set kind taps
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            set kind fill
         } else {
             set kind cells
         }
@@ -22,7 +24,7 @@ proc flow::report_placed {prefix} {
     }
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-    set used [tcl::mathop::+ {*}[dict values $areas]]
+    set used [expr {[tcl::mathop::+ {*}[dict values $areas]] - [dict get $areas fill]}]
     set summary [open $prefix.summary.txt w]
     dict for {kind count} $counts {
         puts $summary [format "%-12s %8d %10.1f um2" $kind $count [dict get $areas $kind]]
@@ -58,4 +60,40 @@ proc flow::report_path_table {file count} {
             [get_full_name $start] [get_full_name [get_property $path_end endpoint]]]
     }
     close $table
+}
+
+# After the clock tree: the placed figures, hold, and the tree's skew and
+# latency. With several corners, each line gives the worst over all.
+proc flow::report_built {prefix} {
+    flow::report_placed $prefix
+    set summary [open $prefix.summary.txt a]
+    puts $summary [format "%-12s %8s %10.1f ps" hold_wns "" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $summary [format "%-12s %8s %10.1f ps" hold_tns "" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+    # mean register latency of each clock, by the constraints' own helper
+    if {[info commands mean_clock_arrival] ne ""} {
+        foreach clock [all_clocks] {
+            foreach scene [sta::scenes] {
+                set label "[get_name $clock]@[$scene name]"
+                if {![catch {mean_clock_arrival [get_name $clock] [$scene name]} latency]} {
+                    puts $summary [format "%-12s %8s %10.1f ps" $label "" $latency]
+                }
+            }
+        }
+    }
+    close $summary
+    puts [read [set file [open $prefix.summary.txt]]][close $file]
+
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap input_pins fanout} -digits 1 > $prefix.hold.rpt
+    close [open $prefix.clocks.rpt w]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set file [open $prefix.clocks.rpt a]
+        puts $file "corner $name"
+        close $file
+        report_clock_latency -scenes $name -digits 1 >> $prefix.clocks.rpt
+        report_clock_skew -scenes $name -digits 1 >> $prefix.clocks.rpt
+        report_clock_skew -scenes $name -hold -digits 1 >> $prefix.clocks.rpt
+    }
 }

@@ -4,20 +4,32 @@ namespace eval flow {}
 
 proc flow::results {} { return $::env(RESULTS) }
 
-proc flow::read_views {} {
+# Without corners, the slow Liberty alone is read. Each corner named (slow,
+# fast, typical) reads the cells from the list in ${CORNER}_LIBS, upper case,
+# and the macros' views.
+proc flow::read_views {{corners {}}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
     # Cells first: the first library sets the time unit, and the register
     # files' Liberty is in ns.
-    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+    if {![llength $corners]} {
+        foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
-proc flow::load_stage {name} {
-    flow::read_views
+proc flow::load_stage {name {corners {}}} {
+    flow::read_views $corners
     read_db [file join [flow::results] $name.odb]
 }
 

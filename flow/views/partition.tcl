@@ -25,6 +25,13 @@ if {$::env(VIEW) eq "lef"} {
     exit
 }
 
+# A database with a clock tree, whose clock port then drives the root
+# buffer alone, is timed with propagated clocks, and its SDC counts the port
+# budgets from the tree's mean arrival. A routed one is extracted.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set ::clock_tree_built [expr {[llength [$clock_net getITerms]] < 10}]
+set routed [expr {[$clock_net getWire] ne "NULL"}]
+
 # constraints
 # The model is written from the functional SDC without its driving cells:
 # write_timing_model would count the clock port's driver into every arc.
@@ -45,7 +52,12 @@ flow::read_constraints $sdc
 unset_case_analysis [get_ports scan_en]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 # timing model
 # Each corner's model comes from a session of its own, since with several
