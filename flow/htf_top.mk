@@ -112,13 +112,60 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.inputs
 # the cells, and the stages time the slow and fast corners together.
 TOP_CORNER_ENV = BLOCK=$(TOP) RESULTS=$(TOP_RESULTS) MACRO_LEFS=$(PARTITION_LEF) MACRO_LIBS= \
   SLOW_LIBS='$(SLOW_LIBS) $(call PARTITION_LIB,SS)' FAST_LIBS='$(FAST_LIBS) $(call PARTITION_LIB,FF)'
-TOP_BUILT := $(TOP_FLOW) $(call PARTITION_LIB,FF) flow/htf_top/reports.tcl flow/htf_top/route.tcl
+TOP_BUILT := $(TOP_FLOW) $(call PARTITION_LIB,FF) flow/htf_top/reports.tcl flow/htf_top/checks.tcl
 
 $(eval $(call stamp,$(TOP_RESULTS)/4_cts,$(TOP_RESULTS)/3_place.odb flow/htf_top/stages/4_cts.tcl \
   flow/htf_top/clock.tcl flow/htf_top/columns.tcl $(TOP_BUILT),$(LAYOUT_DONT_USE)))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_cts.inputs
 	$(TOP_CORNER_ENV) $(LAYOUT) $(TOP_RESULTS)/logs/4_cts.log flow/htf_top/stages/4_cts.tcl > /dev/null \
 	  || { tail -20 $(TOP_RESULTS)/logs/4_cts.log; exit 1; }
+
+$(eval $(call stamp,$(TOP_RESULTS)/5_1_global_route,$(TOP_RESULTS)/4_cts.odb flow/htf_top/stages/5_1_global_route.tcl \
+  flow/htf_top/route.tcl flow/htf_top/columns.tcl $(TOP_BUILT),$(LAYOUT_DONT_USE)))
+$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/5_1_global_route.inputs
+	$(TOP_CORNER_ENV) $(LAYOUT) $(TOP_RESULTS)/logs/5_1_global_route.log flow/htf_top/stages/5_1_global_route.tcl \
+	  > /dev/null || { tail -20 $(TOP_RESULTS)/logs/5_1_global_route.log; exit 1; }
+
+$(eval $(call stamp,$(TOP_RESULTS)/5_route,$(TOP_RESULTS)/5_1_global_route.odb flow/htf_top/stages/5_2_route.tcl \
+  flow/htf_top/route.tcl flow/htf_top/eco.tcl $(TOP_BUILT),$(LAYOUT_DONT_USE)))
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.inputs
+	$(TOP_CORNER_ENV) $(LAYOUT) $(TOP_RESULTS)/logs/5_route.log flow/htf_top/stages/5_2_route.tcl > /dev/null \
+	  || { tail -20 $(TOP_RESULTS)/logs/5_route.log; exit 1; }
+
+$(eval $(call stamp,$(TOP_RESULTS)/6_finish,$(TOP_RESULTS)/5_route.odb flow/htf_top/stages/6_finish.tcl \
+  flow/stages/6_finish.tcl flow/htf_top/route.tcl $(TOP_BUILT),$(LAYOUT_DONT_USE)))
+$(TOP_RESULTS)/6_finish.odb: $(TOP_RESULTS)/6_finish.inputs
+	$(TOP_CORNER_ENV) $(LAYOUT) $(TOP_RESULTS)/logs/6_finish.log flow/htf_top/stages/6_finish.tcl > /dev/null \
+	  || { tail -20 $(TOP_RESULTS)/logs/6_finish.log; exit 1; }
+
+# GDS
+# Each partition takes its layout from the GDS of the partition's last
+# stage, which must be newer than the database that its views came from.
+# The top then waits until the partition has been streamed.
+PARTITION_GDS := build/$(PARTITION)/6_finish.gds
+PARTITION_FINAL := build/$(PARTITION)/6_finish.odb
+
+$(TOP_RESULTS)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF) --reference-dir $(TOP_RESULTS)
+
+$(TOP_RESULTS)/6_finish.gds: $(TOP_RESULTS)/6_finish.odb $(TOP_RESULTS)/klayout.lyt $(GDS_FILES) $(PARTITION_LEF)
+	@test -f $(PARTITION_GDS) || { echo "$(PARTITION_GDS) does not exist: the partition is not streamed yet, so the top's GDS is not made"; exit 1; }
+	@test "$(PARTITION_DB)" = "$(PARTITION_FINAL)" && test $(PARTITION_GDS) -nt $(PARTITION_FINAL) \
+	  || { echo "$(PARTITION_GDS) is older than $(PARTITION_FINAL), or the views come from $(PARTITION_DB): stream the partition and make views first"; exit 1; }
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_RESULTS)/6_finish.def \
+	  -rd in_files='$(GDS_FILES) $(PARTITION_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$(TOP_RESULTS)/6_finish.part.gds \
+	  -rd tech_file=$(TOP_RESULTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_RESULTS)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_RESULTS)/logs/6_gds.log; rm -f $(TOP_RESULTS)/6_finish.part.gds; exit 1; }
+	mv $(TOP_RESULTS)/6_finish.part.gds $@
+
+# The whole sign-off of the finished top. It takes up to 36 GB, so it runs
+# only once the partition's own has ended, and never beside another.
+TOP_SIGNOFF_OUT ?= build/signoff_runs/top_full
+
+top-signoff: $(TOP_RESULTS)/6_finish.gds
+	@test -f build/signoff_runs/sector_full/report.json || { echo "the partition's whole sign-off has not ended yet"; exit 1; }
+	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_THREADS)
 
 # Constraints and taps of the placed top, before routing
 top-early: $(TOP_RESULTS)/3_place.odb

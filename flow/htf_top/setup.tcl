@@ -15,10 +15,12 @@ flow::read_constraints constraints/htf_top.func.sdc
 # The flow leaves scan_en free, where the functional mode holds it low, so
 # that repair buffers the enable's tree and later sees the shift paths. The
 # enable only changes between shift cycles of 10 ns, so its setup paths,
-# which reach across the whole strip, get ten cycles of clk here.
+# which reach across the whole strip, get ten cycles of clk here. Both
+# counts go by the capturing clock: with hold counted at the launch, paths
+# into the axi_clk registers asked for 8 ns of hold once the tree stood.
 unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -end -from [get_ports scan_en]
 
 set ::scan_chains 8
 
