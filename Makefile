@@ -131,7 +131,7 @@ equiv: $(EQUIV)/inputs/netlist.v $(EQUIV)/inputs/reference.v $(EQUIV)/inputs/sta
 # Every part runs, and the target fails if any part failed.
 ci:
 	@failed=0; \
-	signoff run -j $(TOOL_THREADS) --out $(RESULTS)/signoff/sources signoff/$(BLOCK).toml --only lock,design,bench || failed=1; \
+	signoff run -j $(TOOL_THREADS) --out $(RESULTS)/signoff/sources signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants || failed=1; \
 	$(MAKE) early || failed=1; \
 	$(MAKE) equiv || failed=1; \
 	$(MAKE) place && python3 scripts/check_floorplan.py scripts/floorplan_targets/$(BLOCK).json \
@@ -139,7 +139,7 @@ ci:
 	$(MAKE) $(EQUIV)/$(EQUIV_STAGE).v && python3 scripts/slvt_share.py $(EQUIV)/$(EQUIV_STAGE).v || failed=1; \
 	python3 -m pytest tests/scripts -q || failed=1; \
 	$(MAKE) xprop xprop-selftest scan-sector scan-selftest || failed=1; \
-	signoff run -j $(TOOL_THREADS) --out build/htf_top/signoff_sources signoff/htf_top.toml --only lock,design || failed=1; \
+	signoff run -j $(TOOL_THREADS) --out build/htf_top/signoff_sources signoff/htf_top.toml --only lock,design,coverage,mutants || failed=1; \
 	$(MAKE) top-early-synth || failed=1; \
 	exit $$failed
 
@@ -150,3 +150,4 @@ FORCE:
 
 include flow/htf_top.mk
 include flow/checks.mk
+include flow/b1.mk

@@ -65,6 +65,8 @@ Other records:
 
 * :doc:`bench_first`: the first pass of the testbench over the RTL, and the
   held-hit rule that it settled.
+* :doc:`b1_exposure`: the hold and transition misses of the routed A0
+  databases at the B1 figures, and the share of instances a fix would touch.
 
 The pictures (``*.png``) are drawn by ``scripts/layout_picture.py`` from each
 run's DEF: macros and partitions dark, standard cells coloured by the unit of
