@@ -4,7 +4,8 @@ import htf_model as hm
 import vote_table as vt
 from vectors import (Case, Segment, default_config, noise_hit, rng_for, track_hits,
                      sector_register, table_address,
-                     OP_READ_WRITE, OP_VOTED, OP_CORE_RESET, OP_AXI_RESET, OP_WRITE_LOOSE,
+                     OP_IDLE, OP_READ_WRITE, OP_VOTED, OP_CORE_RESET, OP_AXI_RESET, OP_WRITE_LOOSE,
+                     OP_RESPONSE_DELAY, OP_READ_LOOSE, OP_WRITE_PAIR,
                      SLVERR, DECERR, ANY_RESPONSE,
                      CTRL, STATUS, THRESHOLD, BAND, MERGE, HITS, TRACKS)
 
@@ -118,7 +119,7 @@ quiet time after its last vote.
         assert window.voted == [64] * 8, (w, window.voted)
         steady = 1 if 0 < w < windows - 1 else 0
         for s in range(8):
-            following = [h.take for h in result.hits if h.window == w + 1
+            following = [h.route for h in result.hits if h.window == w + 1
                          and s in hm.route(h, config.band)]
             quiet_end = min(following) if following else window.opening + 1024
             quiet_from = window.quiet_sector[s]
@@ -135,7 +136,10 @@ def reset_core():
 Core reset in the middle of window 2 while hits are offered, tracks leave and a
 register write is in flight; a read is issued in the first cycle after the
 reset ends. The second segment starts afresh and checks that no vote of the
-interrupted window survives.
+interrupted window survives. Three more segments, each after a core reset,
+write hand-made vote tables that shape single cells of sector 0: maxima next
+to equal cells, exact scores after shared hits are flagged, a THRESHOLD of 0,
+and a table entry that the reset must clear.
 """)
     rng = rng_for(case.name)
     config = default_config(threshold=20)
@@ -157,7 +161,8 @@ interrupted window survives.
     case.read(THRESHOLD, 20, cycle=first.opening(1) + 100)
     case.op(OP_WRITE_LOOSE, cycle=first.cut - 3, addr=THRESHOLD, data=16, bresp=ANY_RESPONSE)
     case.op(OP_CORE_RESET, cycle=first.cut, arg=40)
-    case.read(CTRL, 0, cycle=first.cut + 41)
+    case.read(STATUS, 0x4, cycle=first.cut + 41)
+    case.read(CTRL, 0)
     case.read(THRESHOLD, 16)
     case.read(HITS, 0)
 
@@ -172,15 +177,168 @@ interrupted window survives.
     case.setup(second)
     case.start(1)
     case.finish_segment(second)
+
+    for index, build in enumerate((cell_shapes, shared_hits, zero_threshold)):
+        segment = build()
+        if build is zero_threshold:
+            case.op(OP_IDLE)
+            for entry, word in enumerate(dense_table()):
+                case.write(0x400 + 4 * entry, word)
+        case.op(OP_CORE_RESET, arg=40)
+        case.segments.append(segment)
+        case.setup(segment)
+        case.start(2 + index)
+        if segment.stop is not None:
+            case.write(CTRL, 0, cycle=segment.stop - 100)
+        case.finish_segment(segment)
     case.end()
     return case
 
 
+def synthetic_config(entries, band, threshold):
+    """Config with a hand-made table; entries maps (superlayer, curvature) to its branches."""
+    table = [0] * 144
+    for (superlayer, curvature), branches in entries.items():
+        if len(branches) == 1:
+            branches = (branches[0], (0, 0, 0))
+        table[16 * superlayer + curvature] = vt.pack(branches)
+    return hm.Config(threshold=threshold, band=band, merge=4, table=table)
+
+
+def track_list(window):
+    return [(t[0], t[1], t[2], t[3], t[4]) for t in window.tracks]
+
+
+def cell_shapes():
+    """Single cells, one superlayer for each shape.
+
+    Window 0 holds a cell at dip 6 with an equal cell at dip 5 one curvature
+    row up, which must not count as a maximum, and a second pair of votes at
+    curvature 4, dip 5 (bank 0). Window 1 votes one cell of curvature 5, dip 2
+    twice, far apart in time (bank 1), and one of curvature 10, dip 6.
+    Window 2 checks that a superlayer with one entry votes only there, adds a
+    cell at curvature 7, dip 1, gives sector 4 two candidates above 127, and
+    sector 7 one whose hit lies off every earlier road.
+    In the first cycles of window 4, hits of windows 3 and 4 reach one lane in
+    the same cycle, in lanes 0 and 1 of sector 0 and lane 2 of sector 4. In
+    window 5 one track flags the hit at entry 8 of lane 0 (kept 33rd in sector
+    0), and a later one flags the hit at entry 0 of that lane.
+    """
+    config = synthetic_config({
+        (1, 3): ((0, 7, 6),),
+        (3, 4): ((0, 7, 5),),
+        (5, 5): ((0, 3, 2), (8, 3, 6)),
+        (7, 7): ((28, 5, 1),),
+        (7, 10): ((0, 5, 6),),
+        (0, 6): ((0, 6, 0),),
+        (2, 8): ((0, 6, 0),),
+        (4, 12): ((0, 5, 0),),
+        (6, 14): ((0, 7, 0),),
+        (8, 2): ((0, 4, 0),),
+    }, band=0, threshold=2)
+    s = Segment(config, first_tag=0, windows=6)
+    s.add_hits(0, 30, [(1, 20), (1, 20), (3, 20), (3, 20), (3, 8), (3, 8), (2, 28), (4, 28)])
+    s.add(0, s.opening(1) + 30, s.tag(1), 5, 12)
+    s.add(0, s.opening(1) + 90, s.tag(1), 5, 12)
+    s.add(1, s.opening(1) + 40, s.tag(1), 7, 4)
+    s.add_hits(2, 30, [(2, 10), (6, 24), (7, 0), (2, 234)] + [(2, 150)] * 23 + [(0, 138)] * 22)
+    s.add(0, s.opening(3) + 30, s.tag(3), 0, 150)
+    s.add(0, s.opening(3) + 31, s.tag(3), 0, 150)
+    for cycle, late_phi, phi in ((4, 16, 2), (6, None, 136), (10, 16, 9), (12, None, 142), (16, 150, 148)):
+        if late_phi is not None:
+            s.add(0, s.opening(4) + cycle, s.tag(3), 0, late_phi)
+        s.add(1, s.opening(4) + cycle, s.tag(4), 8, phi)
+    # window 5: entry 8 of lane 0 (keep index 32) is flagged before entry 0
+    s.add_hits(5, 30, [(5, 4), (5, 4)] + [(8, 30)] * 30 + [(6, 24)], stream=0)
+    result = s.model()
+    assert result.certain
+    expected = [
+        [(0, 20, 3, 6, 14), (0, 8, 4, 5, 14), (0, 28, 8, 0, 6), (0, 28, 12, 0, 5)],
+        [(0, 12, 5, 2, 6), (0, 4, 10, 6, 5)],
+        [(4, 150, 8, 0, 138), (4, 138, 6, 0, 132), (0, 24, 14, 0, 7), (0, 10, 8, 0, 6), (7, 234, 8, 0, 6),
+         (0, 28, 7, 1, 5)],
+        [(4, 150, 6, 0, 18), (0, 16, 6, 0, 12)],
+        [(0, 2, 2, 0, 4), (0, 9, 2, 0, 4), (4, 136, 2, 0, 4), (4, 142, 2, 0, 4), (4, 148, 2, 0, 4)],
+        [(0, 30, 2, 0, 120), (0, 24, 14, 0, 7), (0, 4, 5, 2, 6)],
+    ]
+    assert [track_list(w) for w in result.windows] == expected, [track_list(w) for w in result.windows]
+    return s
+
+
+def shared_hits():
+    """Rescore of sector 0's candidates by hits that they share with accepted tracks.
+
+    A track in sector 1 is accepted first. Its road holds a hit from sector 7
+    (band 2) that adds to sector 0's first and fourth candidates. The first is
+    accepted next and takes a stereo hit from sector 7, which the second
+    candidate shares through its other branch, and a stereo and an axial hit
+    that the fourth candidate shares with other offsets and weights. The
+    stereo hit lies where the second candidate's empty entry points.
+    """
+    config = synthetic_config({
+        (7, 4): ((12, 4, 3),),
+        (7, 8): ((0, 0, 0), (5, 3, 5)),
+        (3, 4): ((7, 5, 3),),
+        (3, 14): ((23, 3, 1),),
+        (2, 4): ((-8, 6, 0),),
+        (2, 14): ((8, 2, 0),),
+        (1, 4): ((0, 7, 3),),
+        (5, 8): ((0, 7, 5),),
+        (6, 12): ((0, 7, 0),),
+        (8, 14): ((0, 4, 0),),
+        (0, 6): ((0, 7, 0),),
+        (4, 4): ((11, 2, 0),),
+        (4, 6): ((41, 1, 0),),
+        (4, 14): ((27, 3, 0),),
+    }, band=2, threshold=2)
+    s = Segment(config, first_tag=2, windows=1)
+    s.add_hits(0, 30, [(7, 254), (3, 3), (2, 18), (1, 10), (1, 10), (5, 3), (5, 3), (6, 20), (6, 20),
+                       (8, 26), (4, 255)] + [(0, 40)] * 5)
+    s.stop = s.opening(0) + 300
+    s.pulses = s.pulses[:1]
+    result = s.model()
+    assert result.certain
+    expected = [(1, 40, 6, 0, 35), (0, 10, 4, 3, 29), (0, 3, 8, 5, 14), (0, 20, 12, 0, 14), (0, 26, 14, 1, 4)]
+    assert track_list(result.windows[0]) == expected, track_list(result.windows[0])
+    return s
+
+
+def dense_table():
+    """Every entry with weight 1 and offset 0, stereo dips by curvature."""
+    words = []
+    for superlayer in range(9):
+        for curvature in range(16):
+            dip = 0 if vt.is_axial(superlayer) else curvature % 8
+            words.append(vt.pack(((0, 1, dip), (0, 0, 0))))
+    return words
+
+
+def zero_threshold():
+    """THRESHOLD 0, so every sector with an empty bank offers its first cell.
+
+    Sector 0 has one maximum, and its first cell lies beside a voted one. The
+    table written before the reset held every entry; one hit of each other
+    superlayer in every sector must not vote.
+    """
+    config = synthetic_config({(0, 0): ((0, 3, 0),), (2, 0): ((0, 5, 0),)}, band=0, threshold=0)
+    s = Segment(config, first_tag=5, windows=1)
+    quiet = [(superlayer, 32 * sector + 20) for sector in range(8) for superlayer in (1, 3, 4, 5, 6, 7, 8)]
+    s.add_hits(0, 30, [(0, 1), (2, 2)] + quiet)
+    # Every window that opens would send tracks of empty cells, so run is cleared in the first.
+    s.stop = s.opening(0) + 300
+    s.pulses = s.pulses[:1]
+    result = s.model()
+    assert result.certain
+    expected = [(0, 2, 0, 0, 5)] + [(sector, 32 * sector, 0, 0, 0) for sector in range(1, 6)]
+    assert track_list(result.windows[0]) == expected, track_list(result.windows[0])
+    return s
+
+
 def reset_axi():
     case = Case("reset_axi", """
-AXI reset alone during traffic: a write is abandoned, every AXI output must be
-low, the core keeps its registers and goes on finding tracks, and a read is
-issued in the first cycle after the AXI reset ends.
+AXI reset alone during traffic: a write and two counter reads are abandoned,
+every AXI output must be low, the core keeps its registers and goes on finding
+tracks, and a read is issued in the first cycle after the AXI reset ends.
 """)
     rng = rng_for(case.name)
     config = default_config()
@@ -197,6 +355,11 @@ issued in the first cycle after the AXI reset ends.
     case.op(OP_AXI_RESET, cycle=at, arg=24)
     case.read(CTRL, 1, cycle=at + 25)
     case.read(STATUS, 0x2, mask=0x3)
+    for window, lead in ((2, 8), (3, 14)):
+        at = segment.opening(window) + 300
+        case.op(OP_READ_LOOSE, cycle=at - lead, addr=sector_register(5, 2))
+        case.op(OP_AXI_RESET, cycle=at, arg=24)
+        case.read(MERGE, 4, cycle=at + 25)
     case.finish_segment(segment)
     case.end()
     return case
@@ -204,9 +367,10 @@ issued in the first cycle after the AXI reset ends.
 
 def window_events():
     case = Case("window_events", """
-Window intake: stream 1 skewed by 0, 8 and 60 cycles, a next-window tag that
-holds stream 0, previous-window tags inside and outside the first 64 cycles,
-stray tags and invalid superlayers, win_start pulses off the timer or with a
+Window intake: stream 1 skewed by 0, 8 and 60 cycles, next-window tags held
+in the input buffer with and without a hit behind them, previous-window tags
+inside and outside the first 64 cycles and in the first window, stray tags and
+invalid superlayers with every tag, win_start pulses off the timer or with a
 wrong tag, and hits of the previous window near the vote deadline (some surely
 voted, some surely dropped).
 """)
@@ -227,9 +391,14 @@ voted, some surely dropped).
     for i, phi in enumerate((20, 90, 150, 230)):
         s.add(1, s.opening(5) + 460 + 12 * i, s.tag(5), 2 * (i % 5), phi)
 
-    # next-window tag holds stream 0 from cycle 300 of window 2 until window 3 opens
+    # window 0: a previous-window tag has no open window and is late
+    s.add(0, s.opening(0) + 20, (s.tag(0) - 1) % 8, 0, 30)
+
+    # next-window tag held in stream 0's buffer from cycle 300 of window 2 until
+    # window 3 opens, with one hit taken behind it and one kept out
     s.add(0, s.opening(2) + 300, s.tag(3), 0, 100)
     s.add(0, s.opening(2) + 301, s.tag(3), 2, 101)
+    s.add(0, s.opening(2) + 330, s.tag(3), 4, 102)
     s.add(1, s.opening(2) + 305, s.tag(2), 4, 40)
 
     # window 3: previous tag inside and after the first 64 cycles, stray tags
@@ -241,6 +410,19 @@ voted, some surely dropped).
     s.add(0, s.opening(3) + 211, (s.tag(3) + 4) % 8, 1, 11)
     s.add(0, s.opening(3) + 212, s.tag(3), 9, 12)
     s.add(0, s.opening(3) + 213, s.tag(3), 15, 13)
+    s.add(0, s.opening(3) + 214, s.tag(4), 10, 14)     # invalid before next-window: not held
+    s.add(0, s.opening(3) + 215, s.tag(2), 11, 15)     # invalid before late
+    s.add(0, s.opening(3) + 216, s.tag(3), 2, 16)
+    s.add(0, s.opening(3) + 30, s.tag(2), 13, 17)      # invalid before previous-window
+
+    # held hits with nothing taken behind them (stream 0, window 4) and with a
+    # previous-window hit behind them (stream 1, window 6)
+    s.add(0, s.opening(4) + 400, s.tag(5), 0, 120)
+    s.add(0, s.opening(4) + 410, s.tag(5), 1, 121)
+    s.add(0, s.opening(4) + 411, s.tag(5), 2, 122)
+    s.add(1, s.opening(6) + 300, s.tag(7), 2, 180)
+    s.add(1, s.opening(6) + 301, s.tag(6), 4, 181)
+    s.add(1, s.opening(6) + 305, s.tag(7), 6, 182)
 
     # window 6: previous-window hits near the deadline, after the window 5 stragglers
     s.add(0, s.opening(6) + 12, s.tag(5), 0, 170)     # axial, cycle 524 of window 5: voted
@@ -262,6 +444,9 @@ voted, some surely dropped).
     assert result.certain, result.uncertain_hits
     assert result.counters["SYNC_ERRORS"] == 2
     assert sum(sc[3] for sc in result.sector_counts) >= 2
+    held = [h for h in s.hits if h.take >= 0 and h.route > h.take]
+    assert len(held) == 5, [(h.take, h.route) for h in held]
+    assert result.counters["LATE"] >= 2
     case.segments.append(s)
     case.setup(s)
     case.start(0)
@@ -279,16 +464,19 @@ def separated_tracks(rng, count, curvatures=(7, 8)):
 
 def backpressure():
     case = Case("backpressure", """
-Output backpressure: trk_ready is held low for 3,000 cycles twice. Every window
-carries six tracks, so the output FIFO takes two windows and the selector must
-drop whole windows until it drains.
+Output backpressure: trk_ready is held low for 3,000 cycles twice. Windows
+carry six tracks, so the output FIFO takes two windows and the selector must
+drop whole windows until it drains. In the second stall two windows of five
+tracks and one of six fill the FIFO to its 16 entries.
 """)
     rng = rng_for(case.name)
     config = default_config()
     windows = 16
     segment = Segment(config, first_tag=2, windows=windows)
+    # windows 7 and 8 carry five tracks, so window 9 fills the FIFO to 16 during the second stall
     for w in range(windows):
-        segment.add_hits(w, 30, light_window(config, rng, separated_tracks(rng, 6), 20))
+        count = 5 if w in (7, 8) else 6
+        segment.add_hits(w, 30, light_window(config, rng, separated_tracks(rng, count), 20))
     segment.ready = [(0, 1),
                      (segment.opening(1) + 150, 0), (segment.opening(1) + 3150, 1),
                      (segment.opening(8) + 150, 0), (segment.opening(8) + 3150, 1)]
@@ -299,7 +487,8 @@ drop whole windows until it drains.
     segment.model()
     result = segment.result
     assert result.certain
-    assert all(len(w.tracks) == 6 for w in result.windows if not w.dropped)
+    assert all(len(w.tracks) == (5 if w.index in (7, 8) else 6) for w in result.windows if not w.dropped)
+    assert not any(result.windows[w].dropped for w in (7, 8, 9))
     assert result.counters["WINDOWS_DROPPED"] >= 6, result.counters
     case.segments.append(segment)
     case.setup(segment)
@@ -363,15 +552,19 @@ def scores_config():
     case = Case("scores_config", """
 Scores: two tracks of different score in one sector, two tracks of equal
 score in two sectors, a pile of identical hits that saturates its cells (one
-maximum, then the rescore clamps at zero), and tracks sharing hits. Writes to
+maximum, then the rescore clamps at zero), and tracks sharing hits (in sectors
+2 and 5). Writes to
 TABLE, THRESHOLD, BAND and MERGE while running end with SLVERR and change
-nothing. Run is cleared while window 4 is open: hits offered afterwards must
-never be taken, window 4 still sends its tracks, and once the block is idle the
+nothing. Run is cleared while window 4 is open: hits offered afterwards wait,
+the timer stops and window 4 still sends its tracks. Run is set again while
+window 4 is active, so the next pulses are ignored until it has ended; the
+pulse after that starts the timer anew with its own window number, and the
+waiting hits are taken. Once run is cleared again and the block is idle, the
 same writes are taken.
 """)
     rng = rng_for(case.name)
     config = default_config()
-    s = Segment(config, first_tag=7, windows=5)
+    s = Segment(config, first_tag=7, windows=7)
     # window 0: a full and a partial track in sector 2, plus noise elsewhere
     strong = track_hits(config, 7, 2 * 32 + 8, 4)
     weak = track_hits(config, 8, 2 * 32 + 22, 4, superlayers=(0, 1, 2, 3, 4))
@@ -383,18 +576,40 @@ same writes are taken.
     pile = track_hits(config, 7, 4 * 32 + 12, 4) * 4 + [(0, 4 * 32 + 13)] * 30
     s.add_hits(2, 30, pile)
     # window 3: two tracks sharing their inner hits
-    shared = track_hits(config, 7, 5 * 32 + 10, 4)
-    other = track_hits(config, 8, 5 * 32 + 12, 4, superlayers=(2, 3, 4, 5, 6, 7, 8))
+    shared = (track_hits(config, 7, 5 * 32 + 10, 4) + track_hits(config, 7, 2 * 32 + 10, 4)
+              + track_hits(config, 7, 2 * 32 + 10, 4, superlayers=(5, 6, 7)))
+    other = (track_hits(config, 8, 5 * 32 + 12, 4, superlayers=(2, 3, 4, 5, 6, 7, 8))
+             + track_hits(config, 8, 2 * 32 + 12, 4, superlayers=(2, 3, 4, 5, 6, 7, 8))
+             + track_hits(config, 8, 2 * 32 + 12, 4, superlayers=(5, 6, 7)))
     s.add_hits(3, 30, shared + other + track_hits(config, 6, 0 * 32 + 16, 3))
     s.add_hits(4, 30, light_window(config, rng, random_tracks(rng, 4), 100))
+
+    # stop in window 4, restart while it is still active
     stop = s.opening(4) + 200
+    restart = s.opening(4) + 400
     s.stop = stop + 100
-    s.add_hits(4, 300, [(0, 40), (2, 41), (4, 150), (1, 151)])
+    s.restart = restart + 100
+    waiting = [(0, 40), (2, 41), (4, 150), (1, 151)]
+    s.add_hits(4, 300, waiting)
+    second_start = s.opening(4) + 1100
+    second_tag = s.tag(4)
     s.pulses = [p for p in s.pulses if p[0] < stop]
+    s.pulses += [(s.opening(4) + 512, s.tag(5)), (s.opening(4) + 900, 6)]
+    s.pulses += [(second_start + 512 * w, (second_tag + w) % 8) for w in range(3)]
+    for w in range(2):
+        for pair_index, (superlayer, phi) in enumerate(light_window(config, rng, random_tracks(rng, 2), 20)):
+            s.add(pair_index % 2, second_start + 512 * w + 30 + pair_index // 2, second_tag + w,
+                  superlayer, phi)
+    final_stop = second_start + 512 + 200
     s.model()
     result = s.result
+    timer = result.timer
     assert result.certain and len(result.windows[4].tracks) >= 3
-    assert len([h for h in s.hits if h.take < 0]) == 4
+    assert timer.epochs[1].start == second_start and timer.first_of_run(5)
+    assert all(w.tracks for w in result.windows[5:])
+    late_takes = sorted(h.take for h in s.hits if h.offer >= s.opening(4) + 300 and h.offer < second_start)
+    assert late_takes == [second_start + 3] * 2 + [second_start + 4] * 2, late_takes
+    assert result.counters["SYNC_ERRORS"] == 0
     w0 = [t for t in result.windows[0].tracks if t[0] == 2]
     assert len(w0) == 2 and w0[0][4] > w0[1][4], result.windows[0].tracks
     w1 = result.windows[1].tracks
@@ -415,8 +630,13 @@ same writes are taken.
     case.read(MERGE, 4)
     case.read(STATUS, 0x2, mask=0x7)
     case.write(CTRL, 0, cycle=stop)
+    case.read(STATUS, 0x0, mask=0x7)
+    case.write(CTRL, 1, cycle=restart)
+    case.read(STATUS, 0x0, mask=0x7, cycle=s.opening(4) + 1060)
+    case.read(STATUS, 0x2, mask=0x7, cycle=second_start + 20)
+    case.write(CTRL, 0, cycle=final_stop)
     case.finish_segment(s)
-    case.op(4)
+    case.op(OP_IDLE)
     case.read(STATUS, 0x1, mask=0x7)
     case.write(THRESHOLD, 0x21)
     case.write(BAND, 7)
@@ -463,13 +683,18 @@ the track on either side of the edge; each leaves once.
 def loopers():
     case = Case("loopers", """
 Loopers with the band at 15 and the threshold at 7: second branches offset by
-one phi bin (towards sectors s+3, s+4 and s+5, one across a sector edge),
+one phi bin (towards sectors s+3, s+4 and s+5, one across a sector edge), a
+weaker straight track accepted after a merge,
 two straight back-to-back tracks of opposite charge that must not be merged,
-and a curler whose outer hits lie two sectors away (their votes are lost).
+a curler whose outer hits lie two sectors away (their votes are lost), and a
+second branch that loses score to an earlier track before it is merged (the
+track word carries its score when merged).
 """)
     config = default_config(band=15, threshold=7)
-    s = Segment(config, first_tag=2, windows=4)
-    # window 0: looper at sector 0 with its branch in sector 4, one bin up
+    s = Segment(config, first_tag=2, windows=5)
+    # window 0: looper at sector 0 with its branch in sector 4, one bin up, and a
+    # weaker track in sector 7 whose stereo hit is kept first there (lane 0)
+    s.add_hits(0, 30, track_hits(config, 7, 240, 4, superlayers=(1, 0)), stream=0)
     s.add_hits(0, 40, track_hits(config, 3, 20, 3) + track_hits(config, 12, 20 + 128 + 1, 3))
     # window 1: looper across an edge (sector 1 local 31, branch in sector 6 local 0),
     # and one whose branch lies in sector s+3 at the neighbouring curvature
@@ -488,15 +713,23 @@ and a curler whose outer hits lie two sectors away (their votes are lost).
         curler.append((l, int(round(azimuth / vt.BIN_RAD)) % 256))
     assert any(hm.circular_distance(phi, 80) > 40 for _, phi in curler)
     s.add_hits(3, 40, curler)
+    # window 4: a straight track accepted first flags an inner hit of the
+    # looper's second branch, which is then merged with its lowered score
+    s.add_hits(4, 40, track_hits(config, 3, 20, 3) + track_hits(config, 12, 149, 3)
+               + track_hits(config, 7, 141, 4))
     s.model()
     result = s.result
     assert result.certain
     w0 = result.windows[0].tracks
     assert w0 and w0[0][5] is not None, w0
+    assert [t[0] for t in w0] == [0, 7] and w0[1][4] == 12, w0
     w1 = result.windows[1].tracks
     assert len(w1) == 2 and all(t[5] is not None for t in w1), w1
     w2 = result.windows[2].tracks
     assert len(w2) == 2 and all(t[5] is None for t in w2), w2
+    w4 = result.windows[4].tracks
+    assert len(w4) == 2 and w4[0][5] is None and w4[1][5] is not None, w4
+    assert 0 < w4[1][5].score < w0[0][5].score, (w4, w0)
     case.segments.append(s)
     case.setup(s)
     case.start(0)
@@ -507,10 +740,13 @@ and a curler whose outer hits lie two sectors away (their votes are lost).
 
 def axi():
     case = Case("axi", """
-AXI4-Lite slave: reset values, unused bits, unmapped addresses (DECERR),
+AXI4-Lite slave: STATUS while the banks are cleared, reset values, unused bits,
+unmapped and unaligned addresses (DECERR, also with a partial strobe),
 read-only registers and TABLE reads (SLVERR), partial strobes (SLVERR, no
-change), write address and data in different cycles, and a read and a write of
-one register in the same cycle (the write is served first). A short run
+change), write address and data in different cycles, two writes whose data
+beats both go ahead of their addresses, and a read and a write of
+one register in the same cycle, also with the write data late (the write is
+served first), and responses held by bready and rready low. A short run
 follows with a changed threshold.
 """)
     rng = rng_for(case.name)
@@ -521,8 +757,12 @@ follows with a changed threshold.
     s.model()
     assert s.result.certain
 
-    case.op(4)
+    case.read(STATUS, 0x4)
+    case.op(OP_IDLE)
     case.reset_values()
+    for addr, strobe in ((0x001, 0xF), (0x00A, 0x3), (0x023, 0x8), (0x105, 0xF), (0x406, 0xC), (0x014, 0x1)):
+        case.read(addr, 0, mask=0, rresp=DECERR)
+        case.write(addr, 0x0000000F, bresp=DECERR, strb=strobe)
     for addr in (0x014, 0x018, 0x01C, 0x038, 0x0FC, 0x110, 0x11C, 0x1F0, 0x200, 0x3FC, 0x640, 0xFFC):
         case.read(addr, 0, mask=0, rresp=DECERR)
         case.write(addr, 0x12345678, bresp=DECERR)
@@ -538,6 +778,10 @@ follows with a changed threshold.
     case.read(CTRL, 0)
     case.write(THRESHOLD, 0xFFFFFF42)
     case.read(THRESHOLD, 0x42)
+    case.op(OP_WRITE_PAIR, addr=THRESHOLD, data=0x44, addr2=MERGE, rdata=0x2)
+    case.read(THRESHOLD, 0x44)
+    case.read(MERGE, 0x2)
+    case.write(MERGE, 0x4)
     case.write(BAND, 0xFFFFFFF9, skew=3)
     case.read(BAND, 0x9)
     case.write(MERGE, 0xFFFFFFF2, skew=0x80 | 4)
@@ -548,6 +792,15 @@ follows with a changed threshold.
     case.op(OP_READ_WRITE, addr=BAND, data=0x4, addr2=BAND, rdata=0x4, rmask=0xFFFFFFFF)
     case.op(OP_READ_WRITE, addr=MERGE, data=0x4, addr2=MERGE, rdata=0x4, rmask=0xFFFFFFFF)
     case.read(THRESHOLD, 0x37)
+    case.op(OP_READ_WRITE, arg=6, addr=MERGE, data=0x3, addr2=MERGE, rdata=0x3, rmask=0xFFFFFFFF)
+    case.op(OP_READ_WRITE, arg=1, addr=MERGE, data=0x4, addr2=MERGE, rdata=0x4, rmask=0xFFFFFFFF)
+    case.op(OP_RESPONSE_DELAY, arg=5)
+    case.write(BAND, 0x6)
+    case.read(BAND, 0x6)
+    case.write(STATUS, 0, bresp=SLVERR)
+    case.read(0x0FC, 0, mask=0, rresp=DECERR)
+    case.op(OP_READ_WRITE, addr=BAND, data=0x4, addr2=BAND, rdata=0x4, rmask=0xFFFFFFFF)
+    case.op(OP_RESPONSE_DELAY, arg=0)
 
     case.segments.append(s)
     case.setup(s)

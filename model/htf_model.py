@@ -54,6 +54,7 @@ class Hit:
     offer: int
     word: int
     take: int = -1
+    route: int = -1
     outcome: str = NOT_TAKEN
     window: int = -1
 
@@ -99,64 +100,156 @@ class Scenario:
     hits: list                      # Hit, in offer order per stream
     ready: list = field(default_factory=lambda: [(0, 1)])   # (cycle, level)
     cut: int = None                 # core reset asserted after this cycle's edge
-    stop: int = None                # CTRL.run cleared; hits offered from here on stay
+    stop: int = None                # CTRL.run surely cleared: no opening, no hit taken from here
+    restart: int = None             # CTRL.run surely set again from here
+
+
+@dataclass
+class Epoch:
+    start: int
+    first_number: int
+    first_index: int
+    count: int = None               # windows opened before the timer stopped
 
 
 class Timer:
-    def __init__(self, pulses):
-        self.start, first_tag = pulses[0]
-        self.first_number = first_tag
+    """Window openings and numbers, counted over the whole segment.
+
+    The first pulse starts the timer. When run is cleared the timer stops, and
+    once run is set again the first pulse after the last window has ended
+    starts it anew with a new window number.
+    """
+
+    def __init__(self, pulses, stop=None, restart=None):
+        pulses = sorted(pulses)
         self.sync_errors = 0
+        self.epochs = [Epoch(pulses[0][0], pulses[0][1], 0)]
         for cycle, tag in pulses[1:]:
-            since = cycle - self.start
-            if since % WINDOW_CYCLES != 0 or tag != self.tag(since // WINDOW_CYCLES):
+            epoch = self.epochs[-1]
+            if stop is not None and len(self.epochs) == 1 and cycle >= stop:
+                if epoch.count is None:
+                    epoch.count = (stop - epoch.start - 1) // WINDOW_CYCLES + 1
+                ended = self.opening(epoch.count - 1) + 2 * WINDOW_CYCLES
+                if restart is not None and cycle >= restart and cycle >= ended:
+                    self.epochs.append(Epoch(cycle, tag, epoch.count))
+                continue
+            since = cycle - epoch.start
+            if since % WINDOW_CYCLES != 0 or tag != (epoch.first_number + since // WINDOW_CYCLES) % 8:
                 self.sync_errors += 1
+        if stop is not None and self.epochs[0].count is None:
+            self.epochs[0].count = (stop - self.epochs[0].start - 1) // WINDOW_CYCLES + 1
+        self.stop = stop
+
+    @property
+    def start(self):
+        return self.epochs[0].start
+
+    def epoch_of(self, index):
+        for epoch in reversed(self.epochs):
+            if index >= epoch.first_index:
+                assert epoch.count is None or index < epoch.first_index + epoch.count, \
+                    f"window {index} never opens"
+                return epoch
+        raise AssertionError(f"no window {index}")
 
     def opening(self, index):
-        return self.start + index * WINDOW_CYCLES
+        epoch = self.epoch_of(index)
+        return epoch.start + (index - epoch.first_index) * WINDOW_CYCLES
 
     def number(self, index):
-        return (self.first_number + index) % 256
+        epoch = self.epoch_of(index)
+        return (epoch.first_number + index - epoch.first_index) % 256
 
     def tag(self, index):
-        return (self.first_number + index) % 8
+        return self.number(index) % 8
+
+    def first_of_run(self, index):
+        return index == self.epoch_of(index).first_index
 
     def last_opened(self, cycle):
-        return (cycle - self.start) // WINDOW_CYCLES
+        epoch = [e for e in self.epochs if e.start <= cycle][-1]
+        index = (cycle - epoch.start) // WINDOW_CYCLES
+        if epoch.count is not None:
+            index = min(index, epoch.count - 1)
+        return epoch.first_index + index
+
+    def ready_from(self, cycle):
+        """First cycle from cycle on in which intake may be open, or None."""
+        if self.stop is None or cycle < self.stop:
+            return cycle
+        if len(self.epochs) == 1:
+            return None
+        return max(cycle, self.epochs[1].start + 3)
+
+
+HOLD = "hold"
+
+
+def classify(hit, timer, cycle):
+    """Outcome and window of a hit at the head of its stream in this cycle."""
+    index = timer.last_opened(cycle)
+    current = timer.tag(index)
+    if hit.superlayer > 8:
+        return ERROR, -1
+    if hit.tag == current:
+        return ROUTED, index
+    if hit.tag == (current - 1) % 8:
+        if not timer.first_of_run(index) and cycle - timer.opening(index) < PREVIOUS_TAG_CYCLES:
+            return ROUTED, index - 1
+        return LATE, -1
+    if hit.tag == (current + 1) % 8:
+        return HOLD, index + 1
+    return ERROR, -1
 
 
 def take_hits(scenario, timer):
-    """Take cycle and outcome of every hit, following the tag rules."""
-    counts = {"hits": 0, "late": 0, "errors": 0}
+    """Take cycle, routing cycle and outcome of every hit, by the tag rules.
+
+    A stream enters through a two-entry buffer. A hit of the next window waits
+    at the head until its window opens; the buffer takes one more hit only in
+    the cycle after the held hit arrived, and the stream's ready is low from
+    then until the cycle after the held hit (or that follower) leaves.
+    """
+    def allowed(cycle):
+        return scenario.cut is None or cycle <= scenario.cut
+
     for stream in (0, 1):
+        queue = [h for h in scenario.hits if h.stream == stream]
         free = timer.start + 1
-        for hit in [h for h in scenario.hits if h.stream == stream]:
-            cycle = max(hit.offer, free)
-            assert cycle > timer.start + 2, "hit offered before the timer runs"
-            index = timer.last_opened(cycle)
-            if hit.tag == (timer.tag(index) + 1) % 8:
-                index += 1
-                cycle = timer.opening(index)
-            if scenario.cut is not None and cycle > scenario.cut:
+        position = 0
+        while position < len(queue):
+            hit = queue[position]
+            take = timer.ready_from(max(hit.offer, free))
+            if take is None or not allowed(take):
                 break
-            if scenario.stop is not None and hit.offer >= scenario.stop:
-                break
-            hit.take = cycle
-            free = cycle + 1
-            since = cycle - timer.opening(index)
-            if hit.superlayer > 8:
-                hit.outcome = ERROR
-            elif hit.tag == timer.tag(index):
-                hit.outcome, hit.window = ROUTED, index
-            elif hit.tag == (timer.tag(index) - 1) % 8:
-                assert index > 0, "previous tag before the second window"
-                if since < PREVIOUS_TAG_CYCLES:
-                    hit.outcome, hit.window = ROUTED, index - 1
-                else:
-                    hit.outcome = LATE
-            else:
-                hit.outcome = ERROR
-    taken = sorted((h for h in scenario.hits if h.take >= 0), key=lambda h: (h.take, h.stream))
+            epoch = [e for e in timer.epochs if e.start <= take][-1]
+            assert take > epoch.start + 2, "hit offered before the timer runs"
+            hit.take = take
+            position += 1
+            enter = take
+            while True:
+                cycle = enter
+                outcome, window = classify(hit, timer, cycle)
+                held = outcome == HOLD
+                if held:
+                    cycle = timer.opening(window)
+                    outcome, window = classify(hit, timer, cycle)
+                    assert outcome == ROUTED
+                hit.route, hit.outcome, hit.window = cycle, outcome, window
+                if not held:
+                    free = cycle + 1
+                    break
+                follower = queue[position] if position < len(queue) else None
+                if follower is None or follower.offer > enter + 1 or not allowed(enter + 1):
+                    free = cycle + 2
+                    break
+                assert timer.ready_from(enter + 1) == enter + 1, "follower taken after the stop"
+                follower.take = enter + 1
+                position += 1
+                hit, enter = follower, cycle + 1
+
+    counts = {"hits": 0, "late": 0, "errors": 0}
+    taken = sorted((h for h in scenario.hits if h.take >= 0), key=lambda h: (h.route, h.stream))
     for hit in taken:
         if hit.outcome == ROUTED:
             counts["hits"] += 1
@@ -192,7 +285,7 @@ def lane_outcomes(kept, timer, timing):
             outcome = []
             for hit, index in kept:
                 lane = (index + rotation) % LANES
-                start = max(hit.take + latency, free[lane])
+                start = max(hit.route + latency, free[lane])
                 deadline = timer.opening(hit.window) + INTAKE_CLOSE
                 if start + hit.slots - 1 < deadline:
                     free[lane] = start + hit.slots
@@ -427,7 +520,7 @@ class OutputFifo:
 
 def run(scenario, timing=LaneTiming(), windows=None):
     config = scenario.config
-    timer = Timer(scenario.pulses)
+    timer = Timer(scenario.pulses, scenario.stop, scenario.restart)
     taken, counts = take_hits(scenario, timer)
     routed = [h for h in taken if h.outcome == ROUTED]
     if windows is None:

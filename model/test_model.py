@@ -144,17 +144,68 @@ def test_tag_rules_and_counters():
     s.add(0, s.opening(1) + 70, s.tag(0), 0, 51)       # late
     s.add(0, s.opening(1) + 80, s.tag(2), 0, 52)       # next window: held
     s.add(0, s.opening(1) + 81, s.tag(1), 0, 53)       # waits behind it
+    s.add(0, s.opening(1) + 82, s.tag(1), 0, 56)       # stays out until the held hit leaves
     s.add(1, s.opening(1) + 90, (s.tag(1) + 3) % 8, 0, 54)
     s.add(1, s.opening(1) + 91, s.tag(1), 12, 55)
     result = s.model()
     hits = result.hits
-    assert [h.outcome for h in hits if h.stream == 0] == [hm.ROUTED, hm.LATE, hm.ROUTED, hm.ROUTED]
-    held = [h for h in hits if h.stream == 0][2]
-    assert held.take == s.opening(2) and held.window == 2
-    follower = [h for h in hits if h.stream == 0][3]
-    assert follower.take == s.opening(2) + 1 and follower.window == 1
+    stream0 = [h for h in s.hits if h.stream == 0]
+    assert [h.outcome for h in stream0] == [hm.ROUTED, hm.LATE, hm.ROUTED, hm.ROUTED, hm.ROUTED]
+    held, follower, third = stream0[2:]
+    assert held.take == s.opening(1) + 80 and held.route == s.opening(2) and held.window == 2
+    assert follower.take == s.opening(1) + 81 and follower.route == s.opening(2) + 1
+    assert follower.window == 1
+    assert third.take == third.route == s.opening(2) + 2 and third.window == 1
     assert result.counters["LATE"] == 1 and result.counters["ERRORS"] == 2
-    assert result.counters["HITS"] == 3
+    assert result.counters["HITS"] == 4
+    assert [h.route for h in hits] == sorted(h.route for h in hits)
+
+
+def test_held_hit_without_follower():
+    config = default_config()
+    s = Segment(config, first_tag=0, windows=3)
+    s.add(1, s.opening(1) + 100, s.tag(2), 0, 40)
+    s.add(1, s.opening(1) + 102, s.tag(1), 0, 41)
+    s.add(1, s.opening(1) + 103, s.tag(1), 0, 42)
+    s.model()
+    held, second, third = s.hits
+    assert held.take == s.opening(1) + 100 and held.route == s.opening(2)
+    assert second.take == second.route == s.opening(2) + 2 and second.window == 1
+    assert third.take == s.opening(2) + 3
+
+
+def test_invalid_superlayer_is_checked_before_the_tag():
+    config = default_config()
+    s = Segment(config, first_tag=3, windows=3)
+    s.add(0, s.opening(1) + 100, s.tag(2), 9, 40)      # next tag: an error, not held
+    s.add(0, s.opening(1) + 101, s.tag(0), 12, 41)     # previous tag after 64 cycles: an error
+    s.add(0, s.opening(1) + 102, s.tag(1), 4, 42)
+    result = s.model()
+    assert [h.take for h in s.hits] == [s.opening(1) + 100 + i for i in range(3)]
+    assert [h.outcome for h in s.hits] == [hm.ERROR, hm.ERROR, hm.ROUTED]
+    assert result.counters["ERRORS"] == 2 and result.counters["LATE"] == 0
+
+
+def test_previous_tag_in_the_first_window_is_late():
+    config = default_config()
+    s = Segment(config, first_tag=3, windows=2)
+    s.add(0, s.opening(0) + 10, 2, 0, 40)
+    s.add(0, s.opening(1) + 10, s.tag(0), 0, 41)
+    result = s.model()
+    assert [h.outcome for h in s.hits] == [hm.LATE, hm.ROUTED]
+    assert result.counters["LATE"] == 1
+
+
+def test_restart_waits_for_the_last_window():
+    opening = [16 + 512 * w for w in range(8)]
+    pulses = [(c, w % 8) for w, c in enumerate(opening[:4])]
+    stop = opening[2] + 300
+    pulses += [(opening[3] + 700, 5), (opening[3] + 800, 1)]
+    timer = hm.Timer(pulses, stop=stop, restart=stop + 150)
+    assert timer.epochs[0].count == 3
+    assert timer.epochs[1].start == opening[3] + 700 and timer.number(3) == 5
+    assert timer.opening(4) == opening[3] + 700 + 512 and timer.first_of_run(3)
+    assert timer.sync_errors == 1
 
 
 def test_keep_limit_and_deadline_counts():

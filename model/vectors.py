@@ -9,6 +9,7 @@ import vote_table as vt
 # AXI script operations, as the testbench decodes them
 OP_END, OP_WRITE, OP_READ, OP_READ_WRITE, OP_IDLE, OP_START = 0, 1, 2, 3, 4, 5
 OP_WAIT, OP_COUNTERS, OP_VOTED, OP_CORE_RESET, OP_AXI_RESET, OP_WRITE_LOOSE = 6, 7, 8, 9, 10, 11
+OP_RESPONSE_DELAY, OP_READ_LOOSE, OP_WRITE_PAIR = 12, 13, 14
 
 OKAY, SLVERR, DECERR = 0, 2, 3
 ANY_RESPONSE = 1        # encodes "do not check" in the response fields (EXOKAY is never used)
@@ -46,6 +47,7 @@ class Segment:
         self.ready = [(0, 1)]
         self.cut = None
         self.stop = None
+        self.restart = None
         self.ops = []
         self.result = None
 
@@ -72,7 +74,8 @@ class Segment:
         for stream in (0, 1):
             mine = [h for h in self.hits if h.stream == stream]
             assert all(a.offer <= b.offer for a, b in zip(mine, mine[1:])), "offers out of order"
-        scenario = hm.Scenario(self.config, self.pulses, self.hits, self.ready, self.cut, self.stop)
+        scenario = hm.Scenario(self.config, self.pulses, self.hits, self.ready, self.cut, self.stop,
+                              self.restart)
         self.result = hm.run(scenario, timing, windows=self.windows)
         return self.result
 

@@ -14,6 +14,7 @@ module htf_tb;
   localparam int OP_END = 0, OP_WRITE = 1, OP_READ = 2, OP_READ_WRITE = 3, OP_IDLE = 4;
   localparam int OP_START = 5, OP_WAIT = 6, OP_COUNTERS = 7, OP_VOTED = 8;
   localparam int OP_CORE_RESET = 9, OP_AXI_RESET = 10, OP_WRITE_LOOSE = 11;
+  localparam int OP_RESPONSE_DELAY = 12, OP_READ_LOOSE = 13, OP_WRITE_PAIR = 14;
   localparam int MODE_RANGE = 0, MODE_SKIP = 1, MODE_RECEIVED = 2;
   localparam logic [1:0] ANY_RESPONSE = 2'b01;
 
@@ -80,7 +81,7 @@ module htf_tb;
   // run state
   int unsigned cycle = 0;
   int          segment = -1;
-  int unsigned segment_base [0:3];
+  int unsigned segment_base [0:7];
   int          errors = 0;
   int          tracks_seen = 0;
   int          tracks_segment = 0;
@@ -89,6 +90,7 @@ module htf_tb;
   logic [7:0]  last_window = '0;
   int          last_index = -1;
   bit          loose_busy = 1'b0;
+  int          response_delay = 0;
   logic [7:0]  threshold_now = 8'd16;
   int          fewest_voted = -1;
   logic [31:0] voted_before [0:7];
@@ -260,6 +262,9 @@ module htf_tb;
   task automatic monitor();
     bit held_valid = 1'b0;
     logic [63:0] held_data;
+    // A netlist that starts from random values holds them until the resets
+    // have acted at a first clock edge, so nothing is judged before that.
+    repeat (2) @(posedge clk);
     forever begin
       @(posedge clk);
       if (!rst_n) begin
@@ -278,6 +283,18 @@ module htf_tb;
         fail("AXI output not low during AXI reset");
     end
   endtask
+
+  // No access is taken at the first two axi_clk edges after the AXI reset ends.
+  always @(posedge axi_clk) begin
+    static int since_release = 0;
+    if (!axi_rst_n) begin
+      since_release = 0;
+    end else if (since_release < 2) begin
+      since_release++;
+      if (s_axi_awready || s_axi_wready || s_axi_arready)
+        fail("AXI ready high within two axi_clk edges of the AXI reset's end");
+    end
+  end
 
   // AXI master. Inputs change on the clk falling edge inside the low phase of
   // axi_clk, away from every clock edge, and outputs are sampled on the rise.
@@ -342,9 +359,87 @@ module htf_tb;
         fail($sformatf("AXI write to %03h: no response", addr));
         return;
       end
-    end while (!s_axi_bvalid);
+    end while (!(s_axi_bvalid && s_axi_bready));
     resp = s_axi_bresp;
     ok = 1'b1;
+  endtask
+
+  // With response_delay set, the master holds bready or rready low for that
+  // many axi_clk cycles after the response is valid, and the response must hold.
+  always @(posedge axi_clk) begin
+    static int held = 0;
+    static logic [1:0] held_bresp;
+    if (!axi_rst_n || response_delay == 0) begin
+      held = 0;
+    end else if (s_axi_bvalid && !s_axi_bready) begin
+      if (held > 0 && s_axi_bresp != held_bresp) fail("bresp changed before the transfer");
+      held_bresp = s_axi_bresp;
+      held++;
+    end else begin
+      held = 0;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    static int held = 0;
+    static logic [33:0] held_read;
+    if (!axi_rst_n || response_delay == 0) begin
+      held = 0;
+    end else if (s_axi_rvalid && !s_axi_rready) begin
+      if (held > 0 && {s_axi_rresp, s_axi_rdata} != held_read) fail("read data changed before the transfer");
+      held_read = {s_axi_rresp, s_axi_rdata};
+      held++;
+    end else begin
+      held = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    static int waited_b = 0, waited_r = 0;
+    if (!axi_clk) begin
+      waited_b = (s_axi_bvalid && !s_axi_bready) ? waited_b + 1 : 0;
+      waited_r = (s_axi_rvalid && !s_axi_rready) ? waited_r + 1 : 0;
+      if (response_delay == 0) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end else begin
+        s_axi_bready = waited_b > response_delay;
+        s_axi_rready = waited_r > response_delay;
+      end
+    end
+  end
+
+  // Two writes whose data beats go ahead of their addresses. The addresses
+  // follow once both beats are taken, or once the second beat has waited
+  // four cycles, since a slave need not take data ahead of its address.
+  task automatic axi_write_pair(input logic [11:0] first_addr, input logic [31:0] first_data,
+                                input logic [11:0] second_addr, input logic [31:0] second_data);
+    int beats = 0, addresses = 0, responses = 0, waited = 0, stalled = 0;
+    axi_settle();
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    while (responses < 2) begin
+      @(posedge axi_clk);
+      if (s_axi_wvalid && s_axi_wready) beats++;
+      else if (s_axi_wvalid) stalled++;
+      if (s_axi_awvalid && s_axi_awready) addresses++;
+      if (s_axi_bvalid && s_axi_bready) begin
+        responses++;
+        if (s_axi_bresp != 2'b00) fail($sformatf("write pair: response %0d", s_axi_bresp));
+      end
+      axi_settle();
+      s_axi_wdata = (beats == 0) ? first_data : second_data;
+      s_axi_wvalid = beats < 2;
+      s_axi_awaddr = (addresses == 0) ? first_addr : second_addr;
+      s_axi_awvalid = (beats == 2 || stalled >= 4) && addresses < 2;
+      if (++waited > AXI_WAIT) begin
+        fail("write pair not finished");
+        s_axi_wvalid = 1'b0;
+        s_axi_awvalid = 1'b0;
+        return;
+      end
+    end
   endtask
 
   task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
@@ -380,7 +475,7 @@ module htf_tb;
         fail($sformatf("AXI read of %03h: no data", addr));
         return;
       end
-    end while (!s_axi_rvalid);
+    end while (!(s_axi_rvalid && s_axi_rready));
     data = s_axi_rdata;
     resp = s_axi_rresp;
     ok = 1'b1;
@@ -397,6 +492,7 @@ module htf_tb;
     logic [31:0] data;
     logic [1:0] resp;
     bit ok;
+    while (loose_busy) @(posedge axi_clk);
     axi_read(addr, data, resp, ok);
     if (!ok) return;
     check_response("read", addr, resp, rresp);
@@ -414,7 +510,9 @@ module htf_tb;
     if (ok && resp == 2'b00 && addr == 12'h008 && strb == 4'hF) threshold_now = data[7:0];
   endtask
 
+  // The read is issued with the write address; skew delays the write data.
   task automatic read_write_same_cycle(input logic [11:0] waddr, input logic [31:0] wdata,
+                                       input logic [7:0] skew,
                                        input logic [11:0] raddr, input logic [31:0] expected,
                                        input logic [31:0] mask, input logic [1:0] bresp,
                                        input logic [1:0] rresp);
@@ -423,7 +521,7 @@ module htf_tb;
     bit wr_ok, rd_ok;
     while (loose_busy) @(posedge axi_clk);
     fork
-      axi_write(waddr, wdata, 4'hF, 8'd0, wr_resp, wr_ok);
+      axi_write(waddr, wdata, 4'hF, skew, wr_resp, wr_ok);
       axi_read(raddr, data, rd_resp, rd_ok);
     join
     if (wr_ok) check_response("write", waddr, wr_resp, bresp);
@@ -440,6 +538,15 @@ module htf_tb;
     bit ok;
     loose_busy = 1'b1;
     axi_write(addr, data, 4'hF, 8'd0, resp, ok);
+    loose_busy = 1'b0;
+  endtask
+
+  task automatic loose_read(input logic [11:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit ok;
+    loose_busy = 1'b1;
+    axi_read(addr, data, resp, ok);
     loose_busy = 1'b0;
   endtask
 
@@ -572,7 +679,7 @@ module htf_tb;
         end
         OP_WRITE: checked_write(addr, wdata, strb, 8'(arg), bresp);
         OP_READ: checked_read(addr, rdata, rmask, rresp);
-        OP_READ_WRITE: read_write_same_cycle(addr, wdata, addr2, rdata, rmask, bresp, rresp);
+        OP_READ_WRITE: read_write_same_cycle(addr, wdata, 8'(arg), addr2, rdata, rmask, bresp, rresp);
         OP_IDLE: wait_idle();
         OP_START: begin
           @(posedge clk);
@@ -592,6 +699,11 @@ module htf_tb;
         OP_WRITE_LOOSE: fork
           loose_write(addr, wdata);
         join_none
+        OP_READ_LOOSE: fork
+          loose_read(addr);
+        join_none
+        OP_RESPONSE_DELAY: response_delay = arg;
+        OP_WRITE_PAIR: axi_write_pair(addr, wdata, addr2, rdata);
         default: fail($sformatf("unknown script operation %0d", kind));
       endcase
     end
