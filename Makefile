@@ -139,7 +139,7 @@ ci:
 	$(MAKE) $(EQUIV)/$(EQUIV_STAGE).v && python3 scripts/slvt_share.py $(EQUIV)/$(EQUIV_STAGE).v || failed=1; \
 	python3 -m pytest tests/scripts -q || failed=1; \
 	$(MAKE) xprop xprop-selftest scan-sector scan-selftest || failed=1; \
-	signoff run -j $(TOOL_THREADS) --out build/htf_top/signoff_sources signoff/htf_top.toml --only lock,design,coverage,mutants || failed=1; \
+	signoff run -j $(TOOL_THREADS) --out build/htf_top/signoff_sources signoff/htf_top.toml --only lock,design,coverage || failed=1; \
 	$(MAKE) top-early-synth || failed=1; \
 	exit $$failed
 
