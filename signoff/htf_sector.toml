@@ -1,9 +1,11 @@
 include = "signoff/htf_sector.limits.toml"
 design = "designs/htf_sector.json"
 
+# The layout tools' .odb is not OpenROAD's, so the final DEF stands for it.
 [files]
 synth = "build/htf_sector/1_synth.v"
-def = "build/htf_sector/3_place.def"
+def = "build/htf_sector/6_finish.def"
+gds = "build/htf_sector/6_finish.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +33,9 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The kit's register-file models have other ports than the LEF.
+# The kit's register-file models have other ports than the LEF. The kit
+# has no layout of them, so the GDS holds empty cells and the decks take
+# them as black boxes: their pins are checked, not their insides.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
@@ -39,6 +43,11 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+
+# Power of sector 0 in the top's workload run, at the typical corner
+[power]
+mode = "func"
+workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }

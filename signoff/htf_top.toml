@@ -7,9 +7,11 @@ related_clocks = [["clk", "axi_clk"]]
 [vars]
 views = "build/views"
 
+# The layout tools' .odb is not OpenROAD's, so the final DEF stands for it.
 [files]
 synth = "build/htf_top/1_synth.v"
-def = "build/htf_top/3_place.def"
+def = "build/htf_top/6_finish.def"
+gds = "build/htf_top/6_finish.gds"
 
 [[mode]]
 name = "func"
@@ -19,11 +21,14 @@ sdc = ["constraints/htf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/htf_top.shift.sdc"]
 
-# The partition, by the views of its latest layout
+# The partition, by the views and the GDS of its final layout. Its decks
+# are taken from the partition's own whole run.
 [[macro]]
 name = "htf_sector"
 lef = "$views/htf_sector.lef"
 lib = { slow = "$views/htf_sector_SS.lib", typical = "$views/htf_sector_TT.lib", fast = "$views/htf_sector_FF.lib" }
+gds = "build/htf_sector/6_finish.gds"
+report = "build/signoff_runs/sector_full/report.json"
 
 # The kit's register-file models have other ports than the LEF.
 [[macro]]
