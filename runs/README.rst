@@ -60,6 +60,27 @@ run is the ``.rst`` file named in the first column.
      - not run
      - 26,848
      - 3,673
+   * - :doc:`sector_first_full`, first routing
+     - partition
+     - routed, GDS
+     - +26.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58,982
+     - 8,965
+   * - :doc:`sector_first_full`, sign-off run ``sector_full``
+     - partition
+     - sign-off
+     - +34.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 56,189
+     - 8,602
+
 
 Other records:
 

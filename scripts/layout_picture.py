@@ -3,6 +3,7 @@
 
 Macros and hardened blocks are dark, standard cells take the colour of the
 unit they belong to (the first part of their instance name), pins are red.
+Fill cells are left out.
 """
 import argparse
 import collections
@@ -84,7 +85,9 @@ def main():
         box = defread.footprint(component, cells)
         if kind.startswith("BLOCK"):
             blocks.append(box)
-        elif "WELLTAP" in kind or "SPACER" in kind:
+        elif "SPACER" in kind:
+            continue
+        elif "WELLTAP" in kind:
             fill(box, TAP)
         else:
             fill(box, colours.get(unit_of(component["name"]), TAP))
