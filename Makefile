@@ -14,7 +14,7 @@ CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in jso
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl constraints/$(BLOCK).func.sdc flow/asap7.mk tools/tools.mk
 
-.PHONY: synth floorplan global_place place cts global_route route finish gds signoff early equiv ci clean FORCE
+.PHONY: synth floorplan global_place place cts global_route route finish gds signoff sector-signoff early equiv ci clean FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -101,8 +101,24 @@ $(RESULTS)/6_finish.gds: $(RESULTS)/6_finish.odb $(RESULTS)/klayout.lyt $(GDS_FI
 # and up to 36 GB, so nothing else large should run beside it.
 SIGNOFF_OUT ?= build/signoff_runs/sector_full
 
-signoff: $(RESULTS)/6_finish.gds
+sector-signoff: $(RESULTS)/6_finish.gds
 	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(TOOL_THREADS)
+
+# Every level from its sources to GDS and sign-off, one whole run at a time,
+# then the project's own checks. Every part runs; the target fails if any did.
+signoff:
+	@failed=0; \
+	$(MAKE) sector-signoff || failed=1; \
+	$(MAKE) top-signoff || failed=1; \
+	$(MAKE) checks || failed=1; \
+	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) b1-exposure || failed=1; \
+	python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_sector.json || failed=1; \
+	python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_top.json || failed=1; \
+	python3 scripts/channel_width.py scripts/floorplan_targets/htf_top.json || failed=1; \
+	python3 scripts/slvt_share.py $(RESULTS)/6_finish.def || failed=1; \
+	python3 scripts/slvt_share.py build/htf_top/6_finish.def || failed=1; \
+	exit $$failed
 
 # Constraints and taps of the placed partition, before routing
 early: $(RESULTS)/3_1_global_place.odb
@@ -151,3 +167,4 @@ FORCE:
 include flow/htf_top.mk
 include flow/checks.mk
 include flow/b1.mk
+include flow/flat.mk
