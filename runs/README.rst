@@ -86,6 +86,8 @@ Other records:
 
 * :doc:`bench_first`: the first pass of the testbench over the RTL, and the
   held-hit rule that it settled.
+* :doc:`flat_timing`: the whole design timed flat with every partition
+  instance and its own parasitics, and the hold miss it found at the top.
 * :doc:`b1_exposure`: the hold and transition misses of the routed A0
   databases at the B1 figures, and the share of instances a fix would touch.
 
