@@ -39,6 +39,25 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# The finder reads only tag, superlayer and phi of a hit word, and no
+# writable register holds more than 28 bits (Interface, sections Hit word
+# and Registers), so these inputs drive nothing.
+[[allow]]
+what = "unread_input"
+names = [
+    "hit0_data[0]", "hit0_data[1]", "hit0_data[2]", "hit0_data[3]",
+    "hit0_data[4]", "hit0_data[5]", "hit0_data[6]", "hit0_data[7]",
+    "hit0_data[8]", "hit0_data[9]", "hit0_data[10]", "hit0_data[11]",
+    "hit0_data[12]", "hit0_data[13]", "hit0_data[14]", "hit0_data[15]",
+    "hit0_data[16]", "hit1_data[0]", "hit1_data[1]", "hit1_data[2]",
+    "hit1_data[3]", "hit1_data[4]", "hit1_data[5]", "hit1_data[6]",
+    "hit1_data[7]", "hit1_data[8]", "hit1_data[9]", "hit1_data[10]",
+    "hit1_data[11]", "hit1_data[12]", "hit1_data[13]", "hit1_data[14]",
+    "hit1_data[15]", "hit1_data[16]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+    "s_axi_wdata[30]", "s_axi_wdata[31]",
+]
+reason = "hit word bits 16:0 (priority, left/right, drift time) are not used by the vote, and write data bits 31:28 fall outside every writable register"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
