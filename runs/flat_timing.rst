@@ -14,12 +14,13 @@ its own (setup at SS, hold at FF), and the four run side by side on one thread
 each. A session fails on negative slack, on a loaded driver without
 parasitics, on an unconstrained endpoint or on a missing file.
 
-This run read the top from its timing sign-off (``build/htf_top/signoff/timing``)
-and the partition from its whole sign-off (``build/signoff_runs/sector_full``).
-The design has 478,152 leaf cells. The four sessions took 23 min 44 s side by
-side, with 7.2 GB each at most: 3.5 min to read the parasitics, 7.5 min in the
-SDC, whose mean clock arrival is measured over all 102,827 registers,
-4.5 min for the first full timing and 6 min for the path classes below.
+The run below read the top from its whole sign-off
+(``build/signoff_runs/top_full``) and the partition from its own
+(``build/signoff_runs/sector_full``): 477,995 leaf cells. The four sessions
+took 19 min 52 s side by side, with 7.2 GB each at most. Reading the
+parasitics took 2.6 min, the SDC 7.2 min (its mean clock arrival is measured
+over all 102,827 registers), the first full timing 4.1 min and the path
+classes below 4.6 min.
 
 Results
 -------
@@ -41,113 +42,117 @@ Results
      - pass
    * - func
      - hold, FF
-     - -3.8
-     - -3.8
-     - ``g_half[0].u_candidate_stage.data_out[2]/SI`` from ``scan_in[2]``
-     - fail
+     - +2.9
+     - 0
+     - ``u_track_fifo.ring_count[3]`` from ``trk_ready``
+     - pass
    * - shift
      - setup, SS
-     - +6,419.3
+     - +6,403.8
      - 0
-     - ``u_axi_slave.u_write_data.out_data[23]`` from ``s_axi_wvalid``
+     - ``u_axi_slave.u_write_address.out_data[3]`` from ``s_axi_awvalid``
      - pass
    * - shift
      - hold, FF
-     - -3.8
-     - -3.8
+     - +2.9
+     - 0
      - as in func
-     - fail
+     - pass
 
 Every session found 0 loaded drivers without parasitics and 0 unconstrained
-endpoints. OpenSTA lists 1,411 drivers without parasitics, but none of them
+endpoints. OpenSTA lists 1,405 drivers without parasitics, but none of them
 has a load (unused bits of ``hit0_data``, ``hit1_data`` and ``s_axi_wdata``,
 unused adder outputs, and 136 unread register-file output bits in each
 partition), so they are not counted.
 
-The worst path of each class, in func (shift gives the same hold figures):
+The worst path of each class in func, beside the same path in the sign-off
+runs (the top's sign-off sees a partition's paths at its pins, through the
+view). Shift gives the same hold figures.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - setup, SS (ps)
+     - sign-off
      - hold, FF (ps)
+     - sign-off
    * - partition to partition
      - +34.9
+     - +34.9
+     - +10.3
      - +10.3
    * - partition to top
-     - +83.2
-     - +39.9
-   * - top to partition
-     - +96.0
-     - +65.2
-   * - top to top
-     - +61.3
-     - +12.2
-   * - from input ports
-     - +71.3
-     - -3.8
-   * - to output ports
-     - +184.4
+     - +75.1
      - +73.1
+     - +53.2
+     - +52.5
+   * - top to partition
+     - +113.5
+     - +113.4
+     - +59.1
+     - +59.9
+   * - top to top
+     - +66.8
+     - +66.8
+     - +14.4
+     - +14.4
+   * - from input ports
+     - +65.4
+     - +44.2
+     - +2.9
+     - +19.4
+   * - to output ports
+     - +126.9
+     - not compared
+     - +78.5
+     - not compared
 
-The one failing path, from ``func.FF.paths.rpt``::
+Inside a partition and within the top, flat timing equals sign-off to 0.1 ps,
+and across the partition's edge the views are within 2 ps of it. The port
+paths differ because of the port budgets. The SDC counts each ``clk`` port's
+delay from the register nearest the mean clock arrival. The top's sign-off
+measures that mean over the top's own registers, but flat the partitions'
+registers, which are most of the design's, take part and the reference
+becomes a partition register (``u_sector3/u_peak_finder.pair_left[63]`` at
+FF, ``u_sector5/cfg_write_q`` at SS). The ``clk`` inputs then arrive 16.5 ps
+earlier at FF and 21.2 ps later at SS than in the sign-off. The worst hold
+path, from ``func.FF.paths.rpt``::
 
-                        0.0  339.5 v input external delay
-     1    0.7    6.7    0.7  340.2 v scan_in[2] (in)
-     1    0.6    5.3   20.5  425.9 v hold13628/Y (BUFx2_ASAP7_75t_R)
-                 5.3    0.0  426.0 v g_half[0].u_candidate_stage.data_out[2]$_DFF_P_/SI (SDFHx2_ASAP7_75t_R)
-                       10.0  429.7   library hold time
-                              -3.8   slack (VIOLATED)
+                        0.0  316.9 v input external delay
+     1    1.4    7.4    1.2  318.1 v trk_ready (in)
+     1    0.6    4.8   11.5  398.6 v hold13467/Y (BUFx2_ASAP7_75t_R)
+                 4.8    0.0  398.6 v u_track_fifo.ring_count[3]$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_R)
+                        6.8  395.7   library hold time
+                               2.9   slack (MET)
 
-Comparison with the sign-off runs
----------------------------------
+The ``axi_clk`` registers are all in the top, so its reference and its paths
+are the same in both. Whether the port budgets should count from the top's
+registers only, as the sign-off does, or from all registers is a question for
+the constraints, and the check keeps them as the SDC reads flat.
 
-Paths that stay inside a partition give the same slack flat as in the
-partition's own sign-off, to 0.1 ps: +34.9 ps setup at ``s5_score[70]`` and
-+10.3 ps hold at ``u_peak_finder.s2_cell[135]/SI``. Paths that stay in the top
-and use no port also match (``u_config.windows_dropped[31]``, +61.3 ps in
-both). The paths that leave a partition are worse flat than by the view:
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - top sign-off, view (ps)
-     - flat (ps)
-   * - ``u_sector3/cd_curvature[3]`` to ``g_half[0].u_candidate_stage.data_out[47]``, hold FF
-     - +58.5
-     - +39.9
-   * - ``u_sector0/sts_data[27]`` to ``g_half[0].u_status_stage.data[27]``, setup SS
-     - +91.4
-     - +83.2
-
-The hold failure is a port path and comes from the port budgets. The SDC
-counts the ``clk`` ports' delays from the register nearest the mean clock
-arrival. The top's sign-off measures that mean over the top's own registers
-(383 ps at FF), but flat the partitions' registers, which are most of the
-design's, take part and the reference becomes
-``u_sector7/u_peak_finder.line_cell[2037]``, whose clock comes earlier. Every
-``clk`` input then arrives 18.1 ps earlier at FF: the failing path has
-+14.3 ps in the top's sign-off, and ``trk_ready`` to
-``u_track_fifo.head_data[58]`` falls from +20.2 to +2.1 ps. At SS the reference
-moves the other way (``trk_ready`` to ``u_track_fifo.ring_count[3]``, +42.5 ps
-in the sign-off, +71.3 ps flat). The ``axi_clk`` reference is the same
-register in both, and the worst AXI hold path is +6.1 ps in both. Whether the
-port budgets should count from the top's registers only, as the sign-off does,
-or from all registers is a decision about the constraints, and the check is
-left strict until then. One hold buffer on ``scan_in[2]`` would clear it.
+An earlier run read the top from its timing sign-off
+(``build/htf_top/signoff/timing``, 478,152 cells), whose layout came before
+the present one. There the port shift at FF was 18.1 ps and
+``scan_in[2]`` to ``g_half[0].u_candidate_stage.data_out[2]/SI`` failed hold
+by 3.8 ps (+14.3 ps in that top's sign-off), so the check failed in both
+modes. The views of that layout were 8 to 19 ps optimistic across the edge
+(``u_sector3/cd_curvature[3]`` to ``u_candidate_stage.data_out[47]``: +58.5 ps
+by the view, +39.9 ps flat).
 
 The check fails as it should on a bad input. With the ``clk`` period cut from
 982.5 to 900 ps in a copy of the functional SDC, the func SS session ended
 with::
 
-    setup func SS: WNS -47.6 ps, TNS -20797.4 ps
-    FAIL: setup slack is negative at 2072 endpoints (WNS -47.6 ps)
+    setup func SS: WNS -785.6 ps, TNS -157426.8 ps
+    FAIL: setup slack is negative at 2017 endpoints (WNS -785.6 ps)
+    partition to partition        -47.6  u_sector1/u_peak_finder.pair_left[129]$_DFF_P_/QN to u_sector1/u_peak_finder.s5_score[70]$_DFF_P_/D
     FAIL: setup func SS
 
-A missing top run (``FLAT_TOP_OUT=build/signoff_runs/top_full`` before it
-exists) fails every session before anything is read.
+The partition paths lose the 82.5 ps exactly, and the worst paths are between
+``clk`` and ``axi_clk``, which are no longer in a 1 : 2 ratio. A top folder
+without a run (``FLAT_TOP_OUT=build/signoff_runs/top_full`` before it existed)
+failed every session before anything was read.
 
 Not checked
 -----------
