@@ -54,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# A scan that starts while the lanes still vote must trip the bank-release
+# assertion in the bench.
+[[fault]]
+patch = "tests/faults/early_scan.patch"
+fails = "bench"
