@@ -64,8 +64,11 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and enter through reset synchronizers"
 
+# The partitions' scan inputs, tied low in the RTL, join the chains in the
+# layout. With scan_en low the partitions ignore them, so they are held at
+# the RTL's value for the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_sector*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped for scan flops after the floorplan, and the chains through them and the partitions are stitched after global placement"
+reason = "the top's flops are swapped for scan flops after the floorplan, and the chains through them and the partitions' scan inputs are stitched after global placement"

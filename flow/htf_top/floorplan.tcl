@@ -103,6 +103,16 @@ tapcell -distance 25 \
 # smaller than the placement halo, since pdngen cuts a pair that comes near
 # it. The M6 to M7 vias take a wider cut pitch, because the default arrays
 # break the via spacing rule.
+#
+# The sign-off's drop analysis feeds each partition's current into its M6
+# stripes at the partition's middle. With the nearest M7 strap 1.8 um from
+# that line, 13 mV (1.9 %) of VDD was lost along the stripes, so the M7
+# straps are set off to put a VDD and VSS pair right over it.
+set m7_width 0.544
+set m7_spacing 0.352
+set m7_pitch 10.8
+set m7_offset [format %.3f [expr {fmod($partition_x - $margin + $partition_width / 2
+    - ($m7_width + $m7_spacing) / 2, $m7_pitch)}]]
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch [expr {$partition_step / round($partition_step / 5.4)}]
@@ -118,7 +128,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

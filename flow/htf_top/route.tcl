@@ -129,18 +129,21 @@ proc spread_channel_nets {capacity} {
 # extraction rules, whatever the width), the capacitance mostly by the
 # neighbours. The layout timer reads these slews up to a third lower.
 #
-#   layers and spacing                          worst slew
-#   M4 and M6, one free track either side       141 ps (on M4)
-#   M6 alone, packed                            265 ps
-#   M6, one free track, 18 nets a channel       142 ps
-#   M6, two free tracks, 12 nets a channel      100 ps
+#   layers and spacing                                 worst slew
+#   M4 and M6, one free track either side              141 ps (on M4)
+#   M6 alone, packed                                   265 ps
+#   M6, one free track, 18 nets a channel              142 ps
+#   M6, two free tracks, 12 nets a channel             134 ps (on M4)
+#   as above, and two free tracks on M4 as well         90 ps
 #
 # So each net keeps to M6 with two free tracks either side, driven by the
-# largest buffer. A channel then holds about 12 such nets beside the M6
-# straps, while 32 of the 43 came through the one between sectors 3 and 4,
-# so the excess moves to the neighbouring channels with its end buffers,
-# and repair buffers the longer wires in the columns. The rule is given
-# first, since giving one resets a net's layers.
+# largest buffer. The global route still puts two or three nets of a full
+# channel on M4, and these keep two free tracks too. A channel holds about
+# 12 such nets beside the M6 straps, while 32 of the 43 came through the
+# one between sectors 3 and 4, so the excess moves to the neighbouring
+# channels with its end buffers, and repair buffers the longer wires in
+# the columns. The rule is given first, since giving one resets a net's
+# layers.
 proc route_channel_nets {} {
     spread_channel_nets 12
 
@@ -158,7 +161,7 @@ proc route_channel_nets {} {
         }
     }
 
-    create_ndr -name channel -spacing {M6 0.128}
+    create_ndr -name channel -spacing {M4 0.12 M6 0.128}
     foreach net $nets {
         assign_ndr -ndr channel -net [$net getName]
     }
