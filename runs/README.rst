@@ -80,7 +80,16 @@ run is the ``.rst`` file named in the first column.
      - 0
      - 56,189
      - 8,602
-
+   * - :doc:`sector_signoff_pass`, ``sector_full`` at daffdd5
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 56,189
+     - 8,602
 
 Other records:
 
