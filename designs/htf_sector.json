@@ -61,7 +61,9 @@
       "+test=scores_config",
       "+test=edges",
       "+test=loopers",
-      "+test=axi"
+      "+test=axi",
+      "+test=shapes",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -73,7 +73,9 @@
       "+test=scores_config",
       "+test=edges",
       "+test=loopers",
-      "+test=axi"
+      "+test=axi",
+      "+test=shapes",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -816,5 +816,131 @@ follows with a changed threshold.
     return case
 
 
+def shapes():
+    case = Case("shapes", """
+Hand-made vote tables after core resets, one segment each. A diagonal of
+three cells with falling scores in the last curvature row of a peak-finder
+group gives one maximum, in four sectors. Two maxima in one phi bin whose
+scores differ by one, one of them in the row held over from the group before,
+both leave as tracks. Roads at curvature 6 flag hits that a candidate at
+curvature 2 shares, in sectors 2 and 3, where the shared hits are the first
+of their lane in a window that opens while the lane's hits of the window
+before have all been fetched.
+""")
+    for index, build in enumerate((falling_diagonal, stacked_maxima, shared_first_hits)):
+        segment = build()
+        if index:
+            case.op(OP_CORE_RESET, arg=40)
+        case.segments.append(segment)
+        case.setup(segment)
+        case.start(index)
+        case.finish_segment(segment)
+    case.end()
+    return case
+
+
+def falling_diagonal():
+    """Cells 7, 6 and 5 at (7, p, 2), (7, p + 1, 3) and (7, p + 2, 4).
+
+    Curvature 7 is the last row of its group. Only the first cell is a
+    maximum, and the third is two bins away from it, so a false maximum there
+    would survive the removal around the accepted track.
+    """
+    config = synthetic_config({
+        (1, 7): ((0, 7, 2), (1, 6, 3)),
+        (3, 7): ((2, 5, 4),),
+    }, band=0, threshold=2)
+    s = Segment(config, first_tag=3, windows=1)
+    s.add_hits(0, 30, [(superlayer, 32 * sector + 10) for sector in (0, 2, 4, 6) for superlayer in (1, 3)])
+    result = s.model()
+    assert result.certain
+    expected = [(sector, 32 * sector + 10, 7, 2, 7) for sector in (0, 2, 4, 6)]
+    assert track_list(result.windows[0]) == expected, track_list(result.windows[0])
+    return s
+
+
+def stacked_maxima():
+    """Maxima 6 at (7, p, 1) and (11, p, 1), 7 at (10, p, 6) and (15, p, 6).
+
+    Curvatures 7 and 11 reach the scans of the next groups from the line
+    buffer, each meeting a maximum of one more in the same phi bin there.
+    Sectors 2 and 6 hold them all, so the last two of the eight stay behind.
+    """
+    config = synthetic_config({
+        (7, 7): ((0, 6, 1),),
+        (1, 11): ((0, 6, 1),),
+        (5, 10): ((0, 7, 6),),
+        (3, 15): ((0, 7, 6),),
+    }, band=0, threshold=2)
+    s = Segment(config, first_tag=6, windows=1)
+    s.add_hits(0, 30, [(superlayer, 32 * sector + 20) for sector in (2, 6) for superlayer in (7, 1, 5, 3)])
+    result = s.model()
+    assert result.certain
+    expected = [(2, 84, 10, 6, 7), (2, 84, 15, 6, 7), (6, 212, 10, 6, 7), (6, 212, 15, 6, 7),
+                (2, 84, 7, 1, 6), (2, 84, 11, 1, 6)]
+    assert track_list(result.windows[0]) == expected, track_list(result.windows[0])
+    return s
+
+
+def shared_first_hits():
+    """A road at curvature 6 takes back hits that a candidate at curvature 2 shares.
+
+    Window 1 gives each lane of sectors 2 and 3 one or two hits that vote
+    nothing. Window 2 opens before window 1 is purged, and its first four
+    hits in each sector, one per lane, vote (6, g, 1) and (2, g + 4, 5). Two
+    more hits add to (2, g + 4, 5) alone. The track at curvature 6 is
+    accepted first and its four hits come off the other candidate.
+    """
+    config = synthetic_config({
+        (5, 6): ((0, 7, 1),),
+        (5, 2): ((4, 3, 5),),
+        (1, 2): ((0, 5, 5),),
+    }, band=0, threshold=2)
+    s = Segment(config, first_tag=1, windows=3)
+    s.add_hits(1, 30, [(8, 32 * sector + 16) for sector in (2, 3) for _ in range(6)])
+    pairs = []
+    for sector in (2, 3):
+        g = 32 * sector + 10
+        pairs += [(5, g)] * 4 + [(1, g + 4)] * 2
+    s.add_hits(2, 10, pairs)
+    result = s.model()
+    assert result.certain
+    expected = [(2, 74, 6, 1, 28), (3, 106, 6, 1, 28), (2, 78, 2, 5, 10), (3, 110, 2, 5, 10)]
+    assert track_list(result.windows[2]) == expected, track_list(result.windows[2])
+    return s
+
+
+def lanes():
+    case = Case("lanes", """
+Vote lanes at the end of a window. In every window, sector 7 takes eight
+stereo hits early, which its lanes vote, and then the previous window's last
+stereo hits, too late to start before that window's vote deadline. Each lane
+thus holds hits of the old window behind a waiting hit of the new one until
+the old window is purged, and must count each dropped hit once. The early
+hits come one cycle later in each window.
+""")
+    rng = rng_for(case.name)
+    config = default_config()
+    early = (20, 21, 22, 23)
+    windows = len(early) + 1
+    s = Segment(config, first_tag=4, windows=windows)
+
+    def stereo():
+        return noise_hit(rng, axial=False, phi=7 * 32 + rng.randrange(4, 28))
+
+    for w in range(1, windows):
+        s.add_hits(w, early[w - 1], [stereo() for _ in range(8)])
+        s.add_hits(w, 33, [stereo() for _ in range(30)], tag=s.tag(w - 1))
+    result = s.model()
+    assert result.certain
+    assert result.sector_counts[7] == [152, 0, 32, 120], result.sector_counts[7]
+    case.segments.append(s)
+    case.setup(s)
+    case.start(0)
+    case.finish_segment(s)
+    case.end()
+    return case
+
+
 ALL = [workload, reset_core, reset_axi, window_events, backpressure, deadline,
-       scores_config, edges, loopers, axi]
+       scores_config, edges, loopers, axi, shapes, lanes]
