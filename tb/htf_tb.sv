@@ -723,6 +723,10 @@ module htf_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    // The design's assertions wait for the first reset. Gate-level runs
+    // start every flop at random, and the partitions take the core reset
+    // through registered stages, so their state means nothing before it.
+    $assertoff(0, dut);
     fork
       drive_stream(0);
       drive_stream(1);
@@ -734,6 +738,7 @@ module htf_tb;
     @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    $asserton(0, dut);
     repeat (4) @(posedge clk);
     run_script();
   end
