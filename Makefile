@@ -97,12 +97,14 @@ $(RESULTS)/6_finish.gds: $(RESULTS)/6_finish.odb $(RESULTS)/klayout.lyt $(GDS_FI
 	  > $(RESULTS)/logs/6_gds.log 2>&1 || { tail -20 $(RESULTS)/logs/6_gds.log; rm -f $(RESULTS)/6_finish.part.gds; exit 1; }
 	mv $(RESULTS)/6_finish.part.gds $@
 
-# The whole sign-off of the finished partition. It takes 20 to 60 minutes
-# and up to 36 GB, so nothing else large should run beside it.
+# The whole sign-off of the finished partition. It takes about 30 minutes
+# and up to 36 GB, so nothing else large should run beside it. Whole runs
+# go one at a time, so each takes most of the machine.
 SIGNOFF_OUT ?= build/signoff_runs/sector_full
+SIGNOFF_THREADS ?= 12
 
 sector-signoff: $(RESULTS)/6_finish.gds
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(TOOL_THREADS)
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
 
 # Every level from its sources to GDS and sign-off, one whole run at a time,
 # then the project's own checks. Every part runs; the target fails if any did.
@@ -113,6 +115,9 @@ signoff:
 	$(MAKE) checks || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) b1-exposure || failed=1; \
+	$(MAKE) b1-signoff || failed=1; \
+	$(MAKE) b1-changes || failed=1; \
+	$(MAKE) handoff || failed=1; \
 	python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_sector.json || failed=1; \
 	python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_top.json || failed=1; \
 	python3 scripts/channel_width.py scripts/floorplan_targets/htf_top.json || failed=1; \
@@ -168,3 +173,4 @@ include flow/htf_top.mk
 include flow/checks.mk
 include flow/b1.mk
 include flow/flat.mk
+include flow/handoff.mk

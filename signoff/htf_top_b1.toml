@@ -1,0 +1,118 @@
+include = "signoff/htf_top.limits.toml"
+design = "designs/htf_top.json"
+
+# axi_clk is clk divided by two outside the block, with aligned rising edges.
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+views = "build/views_b1"
+
+# Stepping B1: the routed A0 top after the B1 timing ECO, over the
+# partition's B1 layout. The ECO only sizes and buffers, so the netlist
+# that it is proved against is A0's synthesis. The layout tools' .odb is
+# not OpenROAD's, so the final DEF stands for it.
+[files]
+synth = "build/htf_top/1_synth.v"
+def = "build/htf_top_b1/6_finish.def"
+gds = "build/htf_top_b1/6_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/htf_top.b1.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/htf_top.b1.shift.sdc"]
+
+# B1 guard band: 10 ps of hold uncertainty on both clocks. The 90 ps
+# transition limit stands in the B1 SDC, which the electrical check holds
+# the layout to: the locked file's 120 ps can't be set again here.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.9825
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 1.965
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# The partition, by the views and the GDS of its B1 layout. Its decks are
+# taken from the partition's own B1 run.
+[[macro]]
+name = "htf_sector"
+lef = "$views/htf_sector.lef"
+lib = { slow = "$views/htf_sector_SS.lib", typical = "$views/htf_sector_TT.lib", fast = "$views/htf_sector_FF.lib" }
+gds = "build/htf_sector_b1/6_finish.gds"
+report = "build/b1_signoff/htf_sector/report.json"
+
+# The kit's register-file models have other ports than the LEF.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# The finder reads only tag, superlayer and phi of a hit word, and no
+# writable register holds more than 28 bits (Interface, sections Hit word
+# and Registers), so these inputs drive nothing.
+[[allow]]
+what = "unread_input"
+names = [
+    "hit0_data[0]", "hit0_data[1]", "hit0_data[2]", "hit0_data[3]",
+    "hit0_data[4]", "hit0_data[5]", "hit0_data[6]", "hit0_data[7]",
+    "hit0_data[8]", "hit0_data[9]", "hit0_data[10]", "hit0_data[11]",
+    "hit0_data[12]", "hit0_data[13]", "hit0_data[14]", "hit0_data[15]",
+    "hit0_data[16]", "hit1_data[0]", "hit1_data[1]", "hit1_data[2]",
+    "hit1_data[3]", "hit1_data[4]", "hit1_data[5]", "hit1_data[6]",
+    "hit1_data[7]", "hit1_data[8]", "hit1_data[9]", "hit1_data[10]",
+    "hit1_data[11]", "hit1_data[12]", "hit1_data[13]", "hit1_data[14]",
+    "hit1_data[15]", "hit1_data[16]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+    "s_axi_wdata[30]", "s_axi_wdata[31]",
+]
+reason = "hit word bits 16:0 (priority, left/right, drift time) are not used by the vote, and write data bits 31:28 fall outside every writable register"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and enter through reset synchronizers"
+
+# The partitions' scan inputs, tied low in the RTL, join the chains in the
+# layout. With scan_en low the partitions ignore them, so they are held at
+# the RTL's value for the comparison.
+[[inserted]]
+hold = { scan_en = 0, "u_sector*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan, and the chains through them and the partitions' scan inputs are stitched after global placement"
+
+# After A0 sign-off the netlist, the clock trees, the partitions and the
+# pins are frozen. B1 may add buffers and resize cells, so the logic is held
+# rather than the netlist.
+[frozen]
+start = "build/htf_top/6_finish.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "stepping B1 is a timing ECO on the A0 layout"
+
+# At most 4% of the A0 cells may be added, resized or moved.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 4.0
