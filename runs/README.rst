@@ -97,6 +97,8 @@ Other records:
   held-hit rule that it settled.
 * :doc:`flat_timing`: the whole design timed flat with every partition
   instance and its own parasitics, and the hold miss it found at the top.
+* :doc:`top_mutants`: the top's surviving mutants, the two bench runs
+  written for them, and those left without a test.
 * :doc:`b1_exposure`: the hold and transition misses of the routed A0
   databases at the B1 figures, and the share of instances a fix would touch.
 
