@@ -391,3 +391,31 @@ testbench reads. The workload run offers every sector more than 64 hits in
 every window, reads the status counters over AXI4-Lite, and prints
 ``FIGURE sector_hits_per_window N``, the fewest hits voted per window by any
 sector over the steady windows. The requirement is 64.
+
+Stepping B1
+-----------
+
+A0 is signed off first. Its netlist, clock tree, macro placement and
+partition pins are then frozen, and B1 is made by a timing ECO on each
+level's routed A0 database (``flow/eco/b1.tcl``, ``make b1``). The ECO reads
+the B1 constraints, which are the A0 SDC of each mode with the hold
+uncertainty raised to 10 ps and the transition limit lowered to 90 ps, and
+repairs transitions and hold by resizing cells and adding buffers only. The
+clock nets and every cell on them are held, unchanged cells are locked, and
+new or resized cells may move at most 4 um across and 1 um up or down. Only
+the nets whose pins or cells changed are routed again.
+
+The partition is done first, and its B1 views feed the top's ECO, just as
+the A0 views feed the A0 top. At the top, no buffer may stand in a channel,
+so a channel net whose transition the ECO cannot repair is led through a
+nearby channel with room, with new buffers at the channel's ends and a
+repeater every 60 um in the columns.
+
+Each stepping has its own sign-off configurations with the same locked
+limits. The B1 ones add the 10 ps hold uncertainty to the clock entries, take
+the 90 ps limit from the B1 SDC, and compare the layout with its A0 start
+in a ``[frozen]`` table (ports, logic, clock tree, pins and outline). Their
+equivalence checks prove the B1 netlist against the A0 synthesis and the
+frozen RTL. ``scripts/eco_changes.py`` holds each level to the ECO's bounds:
+at most 4% of the A0 standard cells added, resized, moved or removed, none
+moved more than 5 um.
