@@ -918,22 +918,44 @@ stereo hits, too late to start before that window's vote deadline. Each lane
 thus holds hits of the old window behind a waiting hit of the new one until
 the old window is purged, and must count each dropped hit once. The early
 hits come one cycle later in each window.
+
+Sector 0 takes four stereo hits early in every window and 60 more from cycle
+481. Each of its lanes votes two of those and still holds twelve or more when
+the next window opens. That window's four hits, one per lane, come in cycle 4
+or 30, wait behind the old hits and are voted once these are dropped.
 """)
     rng = rng_for(case.name)
+    backlog_rng = rng_for(case.name + " backlog")
     config = default_config()
     early = (20, 21, 22, 23)
+    # Lane 3 of sector 0 fetches an old hit in these cycles, and the new hit is written with it.
+    probes = (4, 30, 4, 30)
     windows = len(early) + 1
     s = Segment(config, first_tag=4, windows=windows)
 
     def stereo():
         return noise_hit(rng, axial=False, phi=7 * 32 + rng.randrange(4, 28))
 
+    def backlog(count):
+        return [noise_hit(backlog_rng, axial=False, phi=backlog_rng.randrange(4, 28))
+                for _ in range(count)]
+
+    s.add_hits(0, 30, backlog(4))
+    s.add_hits(0, 481, backlog(60))
     for w in range(1, windows):
+        probe = probes[w - 1]
+        if probe < early[w - 1]:
+            s.add_hits(w, probe, backlog(4))
         s.add_hits(w, early[w - 1], [stereo() for _ in range(8)])
+        if probe > early[w - 1]:
+            s.add_hits(w, probe, backlog(4))
         s.add_hits(w, 33, [stereo() for _ in range(30)], tag=s.tag(w - 1))
+        if w < windows - 1:
+            s.add_hits(w, 481, backlog(60))
     result = s.model()
     assert result.certain
     assert result.sector_counts[7] == [152, 0, 32, 120], result.sector_counts[7]
+    assert result.sector_counts[0] == [260, 0, 52, 208], result.sector_counts[0]
     case.segments.append(s)
     case.setup(s)
     case.start(0)

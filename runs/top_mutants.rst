@@ -5,8 +5,8 @@ The top's mutant draw (``signoff run signoff/htf_top.toml --only mutants``,
 on the RTL of commit 9153fdd) caught 26 of 30 mutants over all modules and
 14 of 20 in control logic, exactly at the bars. We worked each survivor
 through the specification and added two runs to the bench, ``shapes`` and
-``lanes``, both fed by the reference model. The same draw then caught 29 of
-30 and 16 of 20, and the bench grew from 12 to 14 seconds.
+``lanes``, both fed by the reference model, and later a second case in
+``lanes`` for survivor 103. The bench grew from 12 to 15 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +57,29 @@ through the specification and added two runs to the bench, ``shapes`` and
        the same cycle either way. Lead times of 1 to 15 cycles did not
        show it
    * - 103
-     - lane order bit 10 of sector 0, lane 3
-     - open: it needs 12 or more pending hits of both windows in one lane
-       and a write in the cycle of a fetch, and the old window's purge
-       repairs the order. No test has been written
+     - lane order bit 10 of sector 0, lane 3: with 12 or more hits waiting,
+       a write in the cycle of a fetch marks the 11th old-window hit as of
+       the new window
+     - caught by ``lanes``: sector 0 gets 60 late hits in every window, so
+       each lane still has 12 or more waiting when the next window's hits
+       arrive in cycle 4 or 30; the mutant reads entries never written
+       (VOTED 78 against 52). The arrival cycles are tuned to lane 3's
+       fetches, so they must be tuned again if the lane's timing changes
 
-The partition's own draw leaves survivors 20 (a vote pipe's entry stays
-valid for a table weight of 0) and 92 (one select bit of lane 3's intake
-queue stuck); it was not drawn again after the new runs. The mutants of
-survivors 22, 90, 91 and 99 were not proved equal by the sign-off command,
-so they stay counted as survivors.
+With the case for 103, the top's draw catches 29 of 30 and 17 of 20.
+
+The partition's own draw, made again with these runs, catches 29 of 30 and
+19 of 20. Neither of its two survivors can change anything at the ports:
+
+* 20 lets a vote slot of table weight 0 read and write its accumulator word.
+  A saturating add of 0 writes back what it read, the forwarding keeps the
+  read-modify-write exact, and these slots keep the timing of all others
+  (the last at phase 575, the scan from 580), so they never meet a clear or
+  a scan.
+* 92 overwrites bit 8 of lane 3's second queue entry whenever slot 0
+  pushes. That entry becomes occupied only by a push that writes all of it,
+  so the changed bit sits only in an empty entry, and reaches the hit
+  buffer's write data only with its write enable low.
+
+The sign-off command did not prove survivors 20, 22, 90, 91, 92 and 99
+equal, so they stay counted as survivors.
