@@ -12,3 +12,17 @@ htf_sector,setup_slack_ns,0.034919
 htf_sector,synth_cells,41139
 htf_sector,timed_endpoints,51376
 htf_sector,wire_length_um,346567
+htf_top,bench_sector_hits_per_window,64
+htf_top,cell_area_um2,3807.98
+htf_top,core_area_um2,217419
+htf_top,die_area_um2,223068
+htf_top,excepted_endpoints,32
+htf_top,exceptions,7
+htf_top,hold_slack_ns,0.014152
+htf_top,max_delays_ns,12.9475
+htf_top,period_ns,0.9825
+htf_top,power_mw,845.338
+htf_top,setup_slack_ns,0.043831
+htf_top,synth_cells,17966
+htf_top,timed_endpoints,16924
+htf_top,wire_length_um,374093
