@@ -90,6 +90,16 @@ run is the ``.rst`` file named in the first column.
      - 0
      - 56,189
      - 8,602
+   * - :doc:`top_signoff_pass`, ``top_full`` at 4044e52
+     - top
+     - sign-off, SIGNOFF PASS
+     - +43.8
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 28,401
+     - 3,808
 
 Other records:
 
