@@ -116,6 +116,7 @@ signoff:
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) b1-exposure || failed=1; \
 	$(MAKE) b1-signoff || failed=1; \
+	$(MAKE) flat-timing-b1 || failed=1; \
 	$(MAKE) b1-changes || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_sector.json || failed=1; \

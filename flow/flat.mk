@@ -13,6 +13,7 @@ FLAT_STA = sta -threads 1 -no_init -no_splash -exit
 FLAT_PARTITION_OUT ?= build/signoff_runs/sector_full
 FLAT_TOP_OUT ?= $(if $(wildcard build/signoff_runs/top_full/layout/final.v),build/signoff_runs/top_full,$(TOP_RESULTS)/signoff/timing)
 FLAT_SDC_DIR ?= constraints
+FLAT_STEPPING ?=
 
 # One session for each mode and corner: setup at SS, hold at FF. A session
 # takes one thread and about 7 GB, and the four take about 25 minutes.
@@ -33,7 +34,7 @@ $(FLAT)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.part
 	mv $@.part $@
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-b1
 
 # The netlists and parasitics are taken as they stand, so that no sign-off
 # run starts from here, and every session runs again.
@@ -46,7 +47,7 @@ $(FLAT_OUT)/%.summary: FORCE $(filter $(FLAT)/%,$(FLAT_SLOW_LIBS) $(FLAT_FAST_LI
 	FLAT_LIBS='$(if $(filter SS,$(lastword $(subst ., ,$*))),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))' \
 	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_OUT)/layout/final.v FLAT_PARTITION_SPEF=$(FLAT_PARTITION_OUT)/parasitics/$$corner.spef \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$corner.spef \
-	FLAT_SDC=$(FLAT_SDC_DIR)/$(TOP).$(firstword $(subst ., ,$*)).sdc \
+	FLAT_SDC=$(FLAT_SDC_DIR)/$(TOP)$(FLAT_STEPPING).$(firstword $(subst ., ,$*)).sdc \
 	$(FLAT_STA) flow/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
 	  || { echo "$*: failed, see $(FLAT_OUT)/$*.log"; exit 1; }
 
@@ -60,3 +61,8 @@ flat-timing: $(filter $(FLAT)/%,$(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS))
 	  else echo "FAIL: $$summary was not written"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Stepping B1, from the B1 sign-off runs and with the B1 constraints
+flat-timing-b1:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing FLAT_OUT=build/flat_b1 \
+	  FLAT_TOP_OUT=build/b1_signoff/$(TOP) FLAT_PARTITION_OUT=build/b1_signoff/$(PARTITION) FLAT_STEPPING=.b1

@@ -154,6 +154,34 @@ The partition paths lose the 82.5 ps exactly, and the worst paths are between
 without a run (``FLAT_TOP_OUT=build/signoff_runs/top_full`` before it existed)
 failed every session before anything was read.
 
+Rebuilt top
+-----------
+
+The top was rebuilt at commit daffdd5 (M7 straps over the partitions'
+middles, two free tracks on M4 for channel nets) and signed off at 4044e52
+(:doc:`top_signoff_pass`). ``make flat-timing`` on that run and the
+partition's passing run read 478,009 leaf cells and passed all four
+sessions::
+
+    setup func SS: WNS 34.9 ps, TNS 0.0 ps
+    hold func FF: WNS 3.4 ps, TNS 0.0 ps
+    setup shift SS: WNS 6446.1 ps, TNS 0.0 ps
+    hold shift FF: WNS 3.4 ps, TNS 0.0 ps
+
+    partition to partition         10.3  u_sector0/u_peak_finder.s3_cell[140] to u_sector0/u_peak_finder.s2_cell[135]/SI
+    partition to top               51.4  u_sector2/cd_phi[3] to g_half[0].u_candidate_stage.data_out[25]
+    top to partition               65.3  g_half[1].u_hit_stage.data_out[32] to u_sector4/hb_parity_q[0]
+    top to top                     14.2  g_half[1].u_hit_stage.data_out[23] to u_distributor.routed_count[0]/SI
+    from input ports                3.4  trk_ready to u_track_fifo.ring_write[0]
+    to output ports                93.4  u_track_fifo.head_data[53] to trk_data[53]
+
+The worst hold path is again ``trk_ready`` into the output FIFO, for the
+reason above: flat, the ``clk`` port budgets count from a partition register
+(``u_sector3/u_peak_finder.line_cell[467]`` at FF), and the top's own
+sign-off reads the same class at +14.2 ps. At the B1 hold uncertainty of
+10 ps this path would keep about -1.6 ps flat; ``make flat-timing-b1`` times
+the B1 layouts with the B1 constraints.
+
 Not checked
 -----------
 
