@@ -100,6 +100,16 @@ run is the ``.rst`` file named in the first column.
      - 0
      - 28,401
      - 3,808
+   * - :doc:`b1_eco`, partition B1 at 5309592
+     - partition
+     - ECO, sign-off, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 56,189
+     - 8,602
 
 Other records:
 
@@ -109,6 +119,7 @@ Other records:
   instance and its own parasitics, and the hold miss it found at the top.
 * :doc:`top_mutants`: the top's surviving mutants, the two bench runs
   written for them, and those left without a test.
+* :doc:`b1_eco`: the B1 timing ECO at both levels and its sign-off.
 * :doc:`b1_exposure`: the hold and transition misses of the routed A0
   databases at the B1 figures, and the share of instances a fix would touch.
 

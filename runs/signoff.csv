@@ -12,6 +12,20 @@ htf_sector,setup_slack_ns,0.034919
 htf_sector,synth_cells,41139
 htf_sector,timed_endpoints,51376
 htf_sector,wire_length_um,346567
+htf_sector_b1,bench_sector_hits_per_window,64
+htf_sector_b1,cell_area_um2,8601.63
+htf_sector_b1,core_area_um2,21089
+htf_sector_b1,die_area_um2,21724
+htf_sector_b1,eco_changed_pct,0.00177971
+htf_sector_b1,excepted_endpoints,0
+htf_sector_b1,exceptions,2
+htf_sector_b1,hold_slack_ns,0.00488
+htf_sector_b1,period_ns,0.9825
+htf_sector_b1,power_mw,104.767
+htf_sector_b1,setup_slack_ns,0.034919
+htf_sector_b1,synth_cells,41139
+htf_sector_b1,timed_endpoints,51376
+htf_sector_b1,wire_length_um,346567
 htf_top,bench_sector_hits_per_window,64
 htf_top,cell_area_um2,3807.98
 htf_top,core_area_um2,217419
