@@ -370,6 +370,26 @@ The strip then grows to keep about 5.5:1: a die of 203.7 x 1,132.7 um
 (5.56 : 1) with channels of 5.03 um, a west column of 16.2 um and an east
 column of 18.0 um.
 
+The RTL at freeze synthesizes smaller than the trial netlist (41,139 cells
+against 47,310), so the same rule gives the outline that is built and signed
+off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - notes
+   * - ``htf_sector``
+     - 162.2 x 133.9
+     - 160.1 x 131.8
+     - 54.0% utilized
+   * - ``htf_top``
+     - 200.8 x 1,111.0 (5.53 : 1)
+     - 196.5 x 1,106.7
+     - channels of 5.04 um, west column 16.2 um, east column 18.0 um
+
 Partitions route on M1 to M6 with supply pins on M6. The top routes to M7,
 which runs north to south over the partitions and carries its supply straps
 and long buses, and its horizontal routing stays in the columns and channels.
