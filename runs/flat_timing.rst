@@ -182,6 +182,31 @@ sign-off reads the same class at +14.2 ps. At the B1 hold uncertainty of
 10 ps this path would keep about -1.6 ps flat; ``make flat-timing-b1`` times
 the B1 layouts with the B1 constraints.
 
+Stepping B1
+-----------
+
+``make flat-timing-b1`` reads the B1 sign-off runs of both levels
+(``build/b1_signoff``, sources of commit 5309592) and the B1 SDCs. Only the
+hold session at FF was run (``FLAT_SESSIONS=func.FF``), beside the top's B1
+sign-off, and it fails as foreseen::
+
+    hold func FF: WNS -2.8 ps, TNS -3.7 ps
+    FAIL: hold slack is negative at 2 endpoints (WNS -2.8 ps)
+    port budgets of clk count from u_sector3/u_peak_finder.s2_dip_max[125]$_DFF_P_/CLK
+    partition to partition          5.3  u_sector0/u_peak_finder.s3_cell[140] to u_sector0/u_peak_finder.s2_cell[135]/SI
+    top to top                      9.2  g_half[1].u_hit_stage.data_out[23] to u_distributor.routed_count[0]/SI
+    from input ports               -2.8  trk_ready to u_track_fifo.ring_write[0]
+
+The two failing endpoints are ``u_track_fifo.ring_write[0]`` and
+``ring_read[1]``, both from ``trk_ready``. Flat, the input delay counts from
+a partition register at 335.7 ps, while the FIFO's registers are clocked at
+412.2 ps, so the 10 ps uncertainty leaves the path 2.8 ps short. The top's
+own B1 sign-off, which takes the mean over the top's registers, meets hold
+on the same paths. The miss stands in ``signoff/pending`` as
+``flat_timing_b1``. A fix is one hold buffer on each of the two paths in the
+top's ECO, or port budgets that count from the top's registers only; neither
+was made. Setup at SS and the shift mode were not run for B1.
+
 Not checked
 -----------
 
