@@ -110,6 +110,16 @@ run is the ``.rst`` file named in the first column.
      - 0
      - 56,189
      - 8,602
+   * - :doc:`b1_eco`, top B1 at 5309592
+     - top
+     - ECO, sign-off, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 28,462
+     - 3,818
 
 Other records:
 

@@ -127,7 +127,51 @@ the mean clock arrival, as in A0.
 Sign-off of the top
 -------------------
 
-The top's B1 run (``signoff run signoff/htf_top_b1.toml --record``, output
-``build/b1_signoff/htf_top``) reads the partition's B1 views and the report
-above. It had not ended when this record was written, so the top's B1
-figures are the layout tool's, in the first table.
+``signoff run signoff/htf_top_b1.toml --record`` (output
+``build/b1_signoff/htf_top``, sources of commit 5309592, 13 threads, 97
+minutes) read the partition's B1 views and the passing report above::
+
+    PASS  frozen       6 of 6 items passed, 400 s
+    PASS  electrical   13 of 13 items passed, 502 s
+    PASS  slack        42 of 42 items passed, 503 s
+    PASS  drc          3 of 3 items passed, 5794 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS htf_top_b1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - A0 (``top_full``)
+     - B1
+   * - setup WNS, SS
+     - >= 0
+     - +43.8 ps
+     - +21.5 ps (``u_distributor.late_count[0]`` to ``u_config.late_event[0]``)
+   * - hold WNS, FF
+     - >= 0
+     - +14.2 ps at 5 ps
+     - +9.2 ps at 10 ps
+   * - worst data transition
+     - 120 / 90 ps
+     - 109.9 ps
+     - 81.1 ps (``rebuffer82/A``)
+   * - cells added, removed, resized, moved
+     -
+     -
+     - 61, 0, 86, 3
+   * - ECO share (goal ``eco_changed_pct``)
+     - 4%
+     -
+     - 0.53%
+   * - static IR drop
+     - 1%
+     - 0.71%
+     - 0.71%
+
+The setup WNS fell by 22 ps, because the worst path now runs through one of
+the channel crossings that the ECO added. Flat timing of B1 misses hold by
+2.8 ps on two paths from ``trk_ready`` (:doc:`flat_timing`), which the top's
+own timing meets; that miss stands in ``signoff/pending``.

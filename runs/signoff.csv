@@ -40,3 +40,18 @@ htf_top,setup_slack_ns,0.043831
 htf_top,synth_cells,17966
 htf_top,timed_endpoints,16924
 htf_top,wire_length_um,374093
+htf_top_b1,bench_sector_hits_per_window,64
+htf_top_b1,cell_area_um2,3817.85
+htf_top_b1,core_area_um2,217419
+htf_top_b1,die_area_um2,223068
+htf_top_b1,eco_changed_pct,0.52815
+htf_top_b1,excepted_endpoints,32
+htf_top_b1,exceptions,7
+htf_top_b1,hold_slack_ns,0.009152
+htf_top_b1,max_delays_ns,12.9475
+htf_top_b1,period_ns,0.9825
+htf_top_b1,power_mw,845.339
+htf_top_b1,setup_slack_ns,0.021483
+htf_top_b1,synth_cells,17966
+htf_top_b1,timed_endpoints,16924
+htf_top_b1,wire_length_um,376697
