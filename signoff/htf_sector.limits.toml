@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0, fakeregfile_32x46 = 0.6 }
+
+# outline at RTL freeze: 54% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 21730

@@ -78,3 +78,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_sector_hits_per_window"
 min = 64
+
+# outline at RTL freeze: eight partitions at 54% utilization, 5 um channels,
+# the two columns, about 5.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 223100
