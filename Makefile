@@ -102,29 +102,18 @@ $(RESULTS)/6_finish.gds: $(RESULTS)/6_finish.odb $(RESULTS)/klayout.lyt $(GDS_FI
 # go one at a time, so each takes most of the machine.
 SIGNOFF_OUT ?= build/signoff_runs/sector_full
 SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS ?=
 
 sector-signoff: $(RESULTS)/6_finish.gds
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# Every level from its sources to GDS and sign-off, one whole run at a time,
-# then the project's own checks. Every part runs; the target fails if any did.
+# Every level from its sources to GDS, both steppings, the four whole
+# sign-off runs at the release bars and the project's own checks. The wall
+# time of each part goes to build/signoff_runs/parts.txt.
+RELEASE_FLAGS ?= --release
+
 signoff:
-	@failed=0; \
-	$(MAKE) sector-signoff || failed=1; \
-	$(MAKE) top-signoff || failed=1; \
-	$(MAKE) checks || failed=1; \
-	$(MAKE) flat-timing || failed=1; \
-	$(MAKE) b1-exposure || failed=1; \
-	$(MAKE) b1-signoff || failed=1; \
-	$(MAKE) flat-timing-b1 || failed=1; \
-	$(MAKE) b1-changes || failed=1; \
-	$(MAKE) handoff || failed=1; \
-	python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_sector.json || failed=1; \
-	python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_top.json || failed=1; \
-	python3 scripts/channel_width.py scripts/floorplan_targets/htf_top.json || failed=1; \
-	python3 scripts/slvt_share.py $(RESULTS)/6_finish.def || failed=1; \
-	python3 scripts/slvt_share.py build/htf_top/6_finish.def || failed=1; \
-	exit $$failed
+	SIGNOFF_FLAGS='$(RELEASE_FLAGS)' SIGNOFF_THREADS=$(SIGNOFF_THREADS) MAKE='$(MAKE)' bash flow/signoff.sh
 
 # Constraints and taps of the placed partition, before routing
 early: $(RESULTS)/3_1_global_place.odb

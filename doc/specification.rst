@@ -137,6 +137,21 @@ The targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
 The limits that the sign-off command checks stand in the locked files
 ``signoff/htf_sector.limits.toml`` and ``signoff/htf_top.limits.toml``.
 
+Port budgets count from the mean clock arrival at the level's own registers,
+at each corner. At the top these are the top's registers alone, never the
+registers inside the partitions. The reason is how the chip will time the
+block. Integration reads the top's Liberty view or its netlist with the
+hand-off SDC, and in both the outside logic meets the top's port registers,
+since every top port is registered next to its pin and no partition register
+lies on a top port path. The partitions' registers are clocked earlier than
+the top's own (in the flat timing of B1 at FF, 361.0 ps after the clock port
+on average over all registers against 380.2 ps over the top's own; see the
+flat timing record in ``runs/``), so a mean over all registers would move
+every top port budget by a gap that depends on the partitions' tree and not
+on the ports. The flat timing of the whole design takes the same
+reference as the top's sign-off, and the hand-off SDC writes it out as a
+number for each corner.
+
 Units and pipeline
 ------------------
 

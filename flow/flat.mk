@@ -34,7 +34,7 @@ $(FLAT)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.part
 	mv $@.part $@
 
-.PHONY: flat-timing flat-timing-b1
+.PHONY: flat-timing flat-timing-b1 flat-timing-selftest
 
 # The netlists and parasitics are taken as they stand, so that no sign-off
 # run starts from here, and every session runs again.
@@ -66,3 +66,15 @@ flat-timing: $(filter $(FLAT)/%,$(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS))
 flat-timing-b1:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing FLAT_OUT=build/flat_b1 \
 	  FLAT_TOP_OUT=build/b1_signoff/$(TOP) FLAT_PARTITION_OUT=build/b1_signoff/$(PARTITION) FLAT_STEPPING=.b1
+
+# The check must fail on a bad input: A0 timed at FF with 30 ps of hold
+# uncertainty, which no layout here was closed for.
+flat-timing-selftest:
+	@rm -rf build/flat_selftest
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory build/flat_selftest/func.FF.summary \
+	    FLAT_OUT=build/flat_selftest FLAT_SDC_DIR=tests/cases/flat_timing FLAT_STEPPING=.hold30; then \
+	  echo "FAIL: flat timing passed 30 ps of hold uncertainty"; exit 1; \
+	elif grep -q '^FAIL: hold slack is negative' build/flat_selftest/func.FF.summary; then \
+	  grep -E '^(hold|FAIL)' build/flat_selftest/func.FF.summary; \
+	  echo "PASS: flat timing fails on 30 ps of hold uncertainty"; \
+	else echo "FAIL: flat timing failed for another reason, see build/flat_selftest/func.FF.log"; exit 1; fi

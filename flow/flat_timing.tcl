@@ -88,12 +88,77 @@ foreach instance $instances {
 }
 
 # constraints
-# The layout has its clock trees, so the clocks are propagated. The SDC's
-# port budgets then count from the mean clock arrival over the registers of
-# both levels, where the sign-off of the top sees its own registers only.
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as in its sign-off and its hand-off views, and not from a mean
+# over the partitions' registers too. The session reads a copy of the SDC,
+# with the files it sources inlined, in which at_mean_arrival is replaced by
+# top_mean_arrival below.
 step "constraints"
+proc top_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $pins]} {
+        error "top_mean_arrival: $name has no propagated arrival at any register"
+    }
+    set pattern "^(?:[join [lmap instance $::instances { regsub -all {\W} $instance {\\&} }] |])/"
+    set times {}
+    set own {}
+    dict for {pin corners} $pins {
+        if {[regexp $pattern [sta::get_full_name $pin]]} continue
+        lappend own $pin
+        dict for {corner time} $corners {
+            dict lappend times $corner $time
+        }
+    }
+    if {![llength $own]} {
+        error "top_mean_arrival: $name reaches no register of the top itself"
+    }
+    set own_means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set ranked {}
+    foreach pin $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "top_mean_arrival: $name reaches every register of the top inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    set ::clock_arrival::chosen($name,$label) $pin
+    dict for {corner mean} $own_means {
+        note [format "%s: mean arrival at %d top registers %.1f ps, at all %d registers %.1f ps (%s)" $name \
+            [llength $own] [sta::time_sta_ui $mean] [dict size $pins] [sta::time_sta_ui [dict get $means $corner]] $corner]
+    }
+    return [list -clock $name -reference_pin $pin]
+}
+
+proc session_sdc {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> sourced]} {
+            lappend lines "# from $sourced" [session_sdc $sourced]
+        } else {
+            lappend lines [regsub -all {\mat_mean_arrival\M} $line top_mean_arrival]
+        }
+    }
+    return [join $lines \n]
+}
+
+set session_sdc [file join $out $name.sdc]
+set channel [open $session_sdc w]
+puts $channel [session_sdc $sdc]
+close $channel
+if {![regexp {\mtop_mean_arrival\M} [session_sdc $sdc]]} {
+    error "$sdc sets no port budget against at_mean_arrival"
+}
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $session_sdc
 set_propagated_clock [all_clocks]
 
 # The register files have a typical view only, which serves every corner,
@@ -176,9 +241,6 @@ if {$worst < 0} {
 }
 
 # path classes
-# Port budgets count from the register nearest the mean clock arrival over
-# the registers of both levels, while the top's sign-off takes its own
-# registers only, so port paths move by the gap between the two means.
 # Register paths are split by level: these are what the views stand for.
 step "path classes"
 if {[array exists ::clock_arrival::chosen]} {

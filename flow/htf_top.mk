@@ -165,7 +165,7 @@ TOP_SIGNOFF_OUT ?= build/signoff_runs/top_full
 
 top-signoff: $(TOP_RESULTS)/6_finish.gds
 	@test -f build/signoff_runs/sector_full/report.json || { echo "the partition's whole sign-off has not ended yet"; exit 1; }
-	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)
+	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Constraints and taps of the placed top, before routing
 top-early: $(TOP_RESULTS)/3_place.odb
