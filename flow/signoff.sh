@@ -15,6 +15,8 @@ set -u
 make_command=${MAKE:-make}
 out=build/signoff_runs
 flags=${SIGNOFF_FLAGS:-}
+# The top's runs take one thread more than the partition's, since only
+# jobs of two or three threads run beside them.
 threads=${SIGNOFF_THREADS:-12}
 mkdir -p "$out"
 parts="$out/parts.txt"
@@ -64,7 +66,7 @@ part top_layout $make_command views top-gds TOP_THREADS=4 || failed=1
 wait $sector || failed=1
 
 # top sign-off beside the B1 ECO of both levels, the checks and A0 flat timing
-part top_signoff signoff run signoff/htf_top.toml --out "$out/top_full" -j $threads $flags &
+part top_signoff signoff run signoff/htf_top.toml --out "$out/top_full" -j $((threads + 1)) $flags &
 top=$!
 part b1_layout $make_command b1 B1_THREADS=3 || failed=1
 part checks $make_command checks CHECK_THREADS=2 || failed=1
@@ -82,7 +84,7 @@ part handoff_a0 $make_command handoff-a0 HANDOFF_THREADS=2 || failed=1
 wait $sector || failed=1
 
 # B1 top sign-off beside the B1 hand-off views and B1 flat timing
-part top_b1_signoff signoff run signoff/htf_top_b1.toml --out build/b1_signoff/htf_top -j $threads $flags &
+part top_b1_signoff signoff run signoff/htf_top_b1.toml --out build/b1_signoff/htf_top -j $((threads + 1)) $flags &
 top=$!
 part handoff_b1 $make_command handoff-b1 HANDOFF_THREADS=2 || failed=1
 wait_for_lvs "$out/top_b1_signoff.log" $top
