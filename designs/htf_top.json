@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_abandon",
       "+test=window_events",
       "+test=backpressure",
       "+test=deadline",

@@ -503,13 +503,19 @@ Resets
        partition then writes zero into both banks (128 cycles); readies stay
        low until all have finished and until ``run`` is set and a
        ``win_start`` arrives. An AXI access waiting since the reset is then
-       served.
+       served from the start, also one that the reset interrupted in the
+       core.
    * - ``axi_rst_n`` low alone
-     - every AXI output is low. An access in flight is abandoned; a write
-       that had reached the core may still take effect. The core keeps its
-       registers and table and goes on finding tracks.
+     - every AXI output is low. An access in flight is abandoned and gets
+       no response, but a write that had reached the core may still take
+       effect. The core keeps its registers and table and goes on finding
+       tracks.
    * - ``axi_rst_n`` released
-     - the slave accepts a new access two ``axi_clk`` edges later.
+     - the slave accepts a new access two ``axi_clk`` edges later. That
+       access gets its own response and read data, never those of the
+       abandoned access, even when it is issued in the first ``axi_clk``
+       cycle after the reset and the core is still serving the abandoned
+       one.
 
 Partition ports
 ---------------

@@ -365,6 +365,30 @@ tracks, and a read is issued in the first cycle after the AXI reset ends.
     return case
 
 
+def reset_abandon():
+    case = Case("reset_abandon", """
+A counter read held through a short core reset is served again when the core
+leaves reset, and an AXI reset abandons it while the core waits for the sector's
+reply. A read issued in the first cycle after the AXI reset ends must return
+its own register, never the abandoned read's data, in each of the two clk
+phases of the AXI reset.
+""")
+    case.start(0)
+    case.op(OP_IDLE)
+    # A core reset of 5 cycles restarts the held read on a clk edge between two
+    # axi_clk edges. Its late acknowledge then meets the next request, which is
+    # the only case in which the acknowledge of an abandoned access can be seen.
+    for start, delay, register, value in ((300, 0, THRESHOLD, 16), (500, 1, MERGE, 4)):
+        case.op(OP_READ_LOOSE, cycle=start, addr=sector_register(5, 2))
+        case.op(OP_CORE_RESET, cycle=start + 6, arg=5)
+        case.op(OP_AXI_RESET, cycle=start + 12 + delay, arg=2)
+        case.read(register, value)
+    case.read(THRESHOLD, 16)
+    case.read(MERGE, 4)
+    case.end()
+    return case
+
+
 def window_events():
     case = Case("window_events", """
 Window intake: stream 1 skewed by 0, 8 and 60 cycles, next-window tags held
@@ -964,5 +988,5 @@ or 30, wait behind the old hits and are voted once these are dropped.
     return case
 
 
-ALL = [workload, reset_core, reset_axi, window_events, backpressure, deadline,
+ALL = [workload, reset_core, reset_axi, reset_abandon, window_events, backpressure, deadline,
        scores_config, edges, loopers, axi, shapes, lanes]

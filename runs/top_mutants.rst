@@ -52,10 +52,10 @@ through the specification and added two runs to the bench, ``shapes`` and
        overwrites it
    * - 99
      - the AXI slave's ``abandoned`` flag is never set
-     - no test found: the stray acknowledge lasts one core cycle, ten cycles
-       after the request, and a new request after an AXI reset is decoded in
-       the same cycle either way. Lead times of 1 to 15 cycles did not
-       show it
+     - caught by ``reset_abandon``: a counter read held through a core reset
+       is served again, an AXI reset abandons it, and the read issued right
+       after the AXI reset returns the abandoned read's 0 instead of
+       ``THRESHOLD`` or ``MERGE``
    * - 103
      - lane order bit 10 of sector 0, lane 3: with 12 or more hits waiting,
        a write in the cycle of a fetch marks the 11th old-window hit as of
@@ -81,5 +81,66 @@ The partition's own draw, made again with these runs, catches 29 of 30 and
   so the changed bit sits only in an empty entry, and reaches the hit
   buffer's write data only with its write enable low.
 
-The sign-off command did not prove survivors 20, 22, 90, 91, 92 and 99
+The sign-off command did not prove survivors 20, 22, 90, 91 and 92
 equal, so they stay counted as survivors.
+
+Survivor 99
+-----------
+
+When an AXI reset drops a request that the core is still serving, the core
+finishes the access without an acknowledge. The mutant raises the
+acknowledge anyway, for one cycle. After a plain AXI reset this never reaches
+a port. A request leaves the slave on an ``axi_clk`` edge, and the core
+acknowledges it 5 cycles later for a local register and 10 cycles later for a
+counter read. A new request comes at least 8 cycles after the old one is
+dropped, so at least 10 cycles after it was raised, which is too late. The
+even delay of a counter read also puts its stray acknowledge between two
+``axi_clk`` edges, where the slave never samples it.
+
+A core reset changes the phase. A request held through it is served again
+from the clk edge at which the core leaves reset, and that edge can fall
+between two ``axi_clk`` edges. The new run ``reset_abandon`` holds a read of
+``VOTED[5]`` through a core reset of 5 cycles and abandons it with an AXI
+reset one or two cycles after ``rst_n`` rises. A read of ``THRESHOLD`` (then
+``MERGE``) is issued in the first ``axi_clk`` cycle after the AXI reset. In
+the mutant the stray acknowledge meets that read's request, and the slave
+completes the read with the abandoned read's data:
+
+.. code-block:: text
+
+    [332000] mismatch: read 008: 00000000, expected 00000010 (mask ffffffff)
+    [529000] mismatch: read 010: 00000000, expected 00000004 (mask ffffffff)
+
+A sweep of AXI reset times 1 to 12 cycles after ``rst_n`` rises, with core
+resets of 4 and 5 cycles, showed the difference only for these two times and
+a 5-cycle reset, so the times must be tuned again if the sequencer's timing
+changes. The Interface, section Resets, now states that the first access
+after an AXI reset gets its own response and data.
+
+The earlier search missed this for a second reason. The testbench forked its
+loose reads and writes without copying their arguments, so each took the
+address and data of the next script operation, and the counter reads of
+``reset_axi`` were reads of ``CTRL``. The testbench now copies them when it
+forks. ``reset_axi`` now reads ``VOTED[5]`` and ``reset_core`` writes
+``THRESHOLD`` as intended, and both pass. The bench takes 16.4 s of
+simulation.
+
+The bench (``signoff run signoff/htf_top.toml --only bench``) passes all 13
+runs. The draw, made again with
+``signoff run signoff/htf_top.toml --only mutants`` on the same RTL, catches
+mutant 99 with ``reset_abandon``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+   * - all modules
+     - 29 of 30
+     - 29 of 30
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+
+The survivors left are 22, 90 and 91.

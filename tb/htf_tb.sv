@@ -696,11 +696,16 @@ module htf_tb;
           threshold_now = 8'd16;
         end
         OP_AXI_RESET: axi_reset(arg);
+        // The forked task starts after the next operation is decoded, so its
+        // arguments are copied when the fork is made.
         OP_WRITE_LOOSE: fork
-          loose_write(addr, wdata);
+          automatic logic [11:0] loose_addr = addr;
+          automatic logic [31:0] loose_data = wdata;
+          loose_write(loose_addr, loose_data);
         join_none
         OP_READ_LOOSE: fork
-          loose_read(addr);
+          automatic logic [11:0] loose_addr = addr;
+          loose_read(loose_addr);
         join_none
         OP_RESPONSE_DELAY: response_delay = arg;
         OP_WRITE_PAIR: axi_write_pair(addr, wdata, addr2, rdata);
