@@ -72,37 +72,78 @@ Each level is handed over as a folder of views, one for each stepping.
 ``make handoff`` builds both. The rules only read the finished databases and
 never start a stage of the flow, so a level must be finished and streamed to
 GDS first. A view is made again when the content of its inputs changes.
-In the table, ``LEVEL`` stands for ``htf_sector`` or ``htf_top``.
+
+Every file is also a make target of its own. In the table, ``DIR`` stands
+for the folder (``build/handoff/A0/htf_top``), ``LEVEL`` for ``htf_sector``
+or ``htf_top``, ``MODE`` for ``func`` or ``shift`` and ``CORNER`` for ``SS``,
+``TT`` or ``FF``. The kit's corners are SS 0.63 V 100 C, TT 0.70 V 25 C and
+FF 0.77 V 0 C. A view is marked as an estimate where it rests on the
+register files' typical Liberty, which is the only view of them that the kit
+has.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content and use
+     - make target
+     - corner or mode
+     - estimate
    * - ``LEVEL.gds``
      - the final layout, copied from the level's GDS. The register files are
        empty cells in it, since the kit has no layout of them.
+     - ``DIR/LEVEL.gds``
+     - any
+     - no
    * - ``LEVEL.lef``
      - the abstract for placing the block and routing above it: outline,
        signal pins, supply pins, and every layer that the block uses blocked
        over the whole outline
-   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - the timing model of the block as one cell at each corner of the kit
-       (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), with its clock tree
-       delays
+     - ``DIR/LEVEL.lef``
+     - any
+     - no
+   * - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``
+     - the timing model of the block as one cell, with its clock tree delays
+     - ``DIR/LEVEL_SS.lib``, ``DIR/LEVEL_FF.lib``
+     - SS, FF, functional mode with ``scan_en`` free
+     - yes, since the register file arcs keep their typical delays
+   * - ``LEVEL_TT.lib``
+     - the same model at TT
+     - ``DIR/LEVEL_TT.lib``
+     - TT, as above
+     - no
    * - ``LEVEL.v``
      - the netlist for timing and simulation, without supplies, taps, end
        caps or fill
+     - ``DIR/LEVEL.v``
+     - any
+     - no
    * - ``LEVEL.pg.v``
-     - the netlist with ``VDD`` and ``VSS`` on every cell, taps and fill
-       included, for layout against schematic
+     - the power netlist, with ``VDD`` and ``VSS`` on every cell and taps and
+       fill included, for layout against schematic
+     - ``DIR/LEVEL.pg.v`` (made with ``LEVEL.v``)
+     - any
+     - no
    * - ``LEVEL.spef``
      - the parasitics of the routed wires
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of the functional and the scan shift mode
+     - ``DIR/LEVEL.spef``
+     - the platform's one RC corner, used at SS, TT and FF
+     - no
+   * - ``LEVEL.MODE.CORNER.sdc`` (A0), ``LEVEL.b1.MODE.CORNER.sdc`` (B1)
+     - the constraints, with the port delays written as numbers for that
+       corner
+     - ``DIR/LEVEL.func.SS.sdc`` and so on
+     - one mode and one corner each, six files a level
+     - no
    * - ``MANIFEST``
      - the name, size and SHA-256 of every file above, and the database
        that they come from
+     - ``DIR/MANIFEST``, after every check below
+     - any
+     - no
+
+No power figures are handed over. Any power that is worked out from these
+views is an estimate too, because the register files' power is typical only.
 
 The timing models are written from the functional SDC, each corner in a
 session of its own. With several corners loaded, the fast model would take
@@ -117,24 +158,63 @@ binds in neither mode. The top's models read each partition through the
 partition's own views of the same stepping (``build/views`` for A0,
 ``build/views_b1`` for B1). The register files have a typical Liberty view
 only, so the partition's models use it at every corner and their macro
-timing is an estimate.
+timing at SS and FF is an estimate. The top's models at SS and FF take
+those of the partition, and so are estimates as well.
 
 The platform's extraction rules have one RC corner, so there is one SPEF for
 SS, TT and FF. The top's netlist and SPEF hold the partitions as cells. For
 flat timing, read each partition's netlist and SPEF under its instance
 (``read_spef -path u_sector0``, and so on).
 
-The B1 SDCs (``LEVEL.b1.func.sdc``, ``LEVEL.b1.shift.sdc``) add the aging
-guard band to the A0 ones, which they source by their path in the repository
-(``constraints/LEVEL.func.sdc``). The B1 folders therefore hold the A0 SDCs
-too. The B1 models are written from the B1 functional SDC, so their pins
-carry its 90 ps transition limit. Every SDC sources the sign-off command's helper
-``/opt/signoff/sdc.tcl``, which counts the port budgets from the mean clock
-arrival at the registers, so that file (or a fixed ``-clock`` in place of
-``at_mean_arrival``) is needed wherever the SDCs are read.
+Constraints
+~~~~~~~~~~~
+
+The SDCs in the repository count every port budget from the register
+nearest the mean clock arrival at the level's own registers, which the
+sign-off command's helper picks once the tree is built, and the B1 SDCs
+source the A0 ones. The timer takes that register's late arrival for a
+``-max`` delay and its early arrival for a ``-min`` delay. At the top only
+the top's own registers count, never those inside the partitions, since the
+chip's logic meets the top's port registers (see the specification, section
+Targets).
+
+The handed-over SDCs stand alone and read in any SDC reader. Each is written
+for one mode and one corner, in a layout session of its own on the final
+database and its SPEF, with the whole SDC read (driving cells included). A
+port delay is the budget plus (input) or minus (output) the reference
+register's late arrival (for ``-max``) or early arrival (for ``-min``) at
+that corner, counted from the clock's edge at its port, so the port slacks
+are those of the sign-off. Registers inside macros (the register files, and
+at the top the partitions) are not counted. For example, the A0 partition's
+reference register at SS sees ``clk`` 269.06 ps (early) and 311.40 ps (late)
+after its edge at the port, against a mean of 290.23 ps, so ``hb_*``, with
+budgets of 500 ps (``-max``) and 0 ps (``-min``), get ``-max 811.40`` and
+``-min 269.06``. Each file gives
+its arrivals and its reference register at its head.
+
+Clocks are propagated and no latency is set. The rest of the text is that
+of the repository's SDC, comments included, and in B1 the aging guard band
+follows the A0 constraints that it overrides.
+
+Checks
+~~~~~~
 
 Before the manifest is written, the folder is read back in a layout session.
 The netlist must link, every driven net must have parasitics in the SPEF,
 the pins of the LEF and the Liberty must match the netlist's ports, and the
-clock-to-output of every output must fall from SS to TT to FF. If any of
-these fails, the folder is left without a manifest.
+clock-to-output of every output must fall from SS to TT to FF.
+
+Each SDC is then read in a plain OpenSTA session with the folder's netlist
+and SPEF, the kit's Liberty of its corner and the register files' (at the
+top, the partition's model from the partition's folder). Any message while
+the SDC is read fails the check, as does a port without both a ``-min`` and
+a ``-max`` delay. The clock ports need none, and neither do the top's
+resets, which are bound by ``set_max_delay``. ``make handoff-sdc-trial``
+shows the check refusing two broken copies of the A0 partition's functional
+SDC at SS, one without the setup delay of the ``sts_*`` outputs and one with
+a port name that matches nothing. The sessions' logs are in
+``build/handoff/STEPPING/work/LEVEL/``.
+
+If any of these checks fails, the folder is left without a manifest. Files
+that are no longer handed over (such as the SDC copies of earlier builds)
+are removed when the manifest is written.

@@ -8,10 +8,12 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPT := flow/views/handoff.tcl
 HANDOFF_CHECK := flow/views/handoff_check.tcl
+HANDOFF_SDC_CHECK := flow/views/handoff_sdc_check.tcl
+HANDOFF_STA = sta -threads 1 -no_init -no_splash -exit
 
 $(HANDOFF)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-a0 handoff-b1
+.PHONY: handoff handoff-a0 handoff-b1 handoff-sdc-trial
 
 # Where each stepping's finished databases, partition views and SDC stand.
 # A0 is the flow's own build; the B1 databases and views are made by the
@@ -25,6 +27,7 @@ handoff_work = $(HANDOFF)/$(1)/work/$(2)
 # The top reads the partition as a macro, by the views of the same stepping.
 handoff_macro_lefs = $(if $(filter $(TOP),$(2)),$(call handoff_views,$(1))/$(PARTITION).lef,$(MACRO_LEFS))
 handoff_macro_libs = $(if $(filter $(TOP),$(2)),$(call handoff_views,$(1))/$(PARTITION)_$(3).lib,$(MACRO_LIBS))
+handoff_given_libs = $(if $(filter $(TOP),$(2)),$(call handoff_out,$(1),$(PARTITION))/$(PARTITION)_$(3).lib,$(MACRO_LIBS))
 handoff_read = $(call handoff_source,$(1),$(2)).odb $(if $(filter $(TOP),$(2)),$(call handoff_macro_lefs,$(1),$(2)))
 
 # $(call handoff_stamp,STAMP,INPUTS,SETTINGS,READ): STAMP.inputs holds the
@@ -47,10 +50,20 @@ define handoff_run
 	  || { tail -20 $(call handoff_work,$(1),$(2))/$(3).log; exit 1; }
 endef
 
-# The B1 SDCs source A0's, which are handed over beside them.
-handoff_sdcs = $(sort $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(2),$(mode)) $(call handoff_sdc,A0,$(2),$(mode))))
+# The B1 SDCs source A0's. The handed-over SDCs stand alone, one for each
+# mode and corner (htf_top.func.SS.sdc, htf_top.b1.func.SS.sdc).
+handoff_sdc_sources = $(sort $(call handoff_sdc,$(1),$(2),$(3)) $(call handoff_sdc,A0,$(2),$(3)))
+handoff_sdc_name = $(basename $(notdir $(call handoff_sdc,$(1),$(2),$(3)))).$(4).sdc
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_name,$(1),$(2),$(mode),$(corner))))
 handoff_files = $(2).gds $(2).lef $(2).v $(2).pg.v $(2).spef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib) \
-  $(notdir $(call handoff_sdcs,$(1),$(2)))
+  $(call handoff_sdcs,$(1),$(2))
+
+# $(call handoff_sdc_check,STEPPING,LEVEL,CORNER,SDC,RESULT): the SDC read in
+# a plain timer session, with the netlist, SPEF and Liberty of the hand-off.
+# RESULT.log is the session's log, RESULT.written.sdc the constraints as read.
+handoff_sdc_check = LEVEL=$(2) SDC=$(4) NETLIST=$(call handoff_out,$(1),$(2))/$(2).v SPEF=$(call handoff_out,$(1),$(2))/$(2).spef \
+  LIBS='$(call kit_libs,$(3)) $(call handoff_given_libs,$(1),$(2),$(3))' WRITTEN=$(5).written.sdc \
+  $(HANDOFF_STA) $(HANDOFF_SDC_CHECK) > $(5).log 2>&1
 
 # $(call handoff_level,STEPPING,LEVEL)
 define handoff_level
@@ -62,16 +75,11 @@ $(eval level_script := $(HANDOFF_SCRIPT) $(FLOW_LIBRARY) flow/asap7.mk)
 $(level_out) $(level_work):
 	mkdir -p $$@
 
-# final GDS and SDC, copied when their content changes
+# final GDS, copied when its content changes
 $(level_out)/$(2).gds: FORCE | $(level_out)
 	@test -f $(level_source).gds || { echo "$(level_source).gds is missing: stream the layout first"; exit 1; }
 	@test $(level_source).gds -nt $(level_source).odb || { echo "$(level_source).gds is older than $(level_source).odb: stream the layout again"; exit 1; }
 	@cmp -s $(level_source).gds $$@ || { echo "copy $(level_source).gds"; cp $(level_source).gds $$@.part && mv $$@.part $$@; }
-
-$(foreach sdc,$(call handoff_sdcs,$(1),$(2)),
-$(level_out)/$(notdir $(sdc)): $(sdc) FORCE | $(level_out)
-	@cmp -s $$< $$@ || { echo "copy $$<"; cp $$< $$@; }
-)
 
 # abstract
 $(call handoff_stamp,$(level_work)/lef,$(level_script),$(TECH_LEF) $(CELL_LEFS),$(call handoff_read,$(1),$(2)))
@@ -90,16 +98,32 @@ $(call handoff_run,$(1),$(2),spef,VIEW=spef)
 
 # timing models, one session a corner, on the parasitics above
 $(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_stamp,$(level_work)/$(corner),$(level_script) $(level_out)/$(2).spef $(sort $(call handoff_sdc,$(1),$(2),func) $(call handoff_sdc,A0,$(2),func)),$(TECH_LEF) $(CELL_LEFS) $(call kit_libs,$(corner)),$(call handoff_read,$(1),$(2)) $(call handoff_macro_libs,$(1),$(2),$(corner)))
+$(call handoff_stamp,$(level_work)/$(corner),$(level_script) $(level_out)/$(2).spef $(call handoff_sdc_sources,$(1),$(2),func),$(TECH_LEF) $(CELL_LEFS) $(call kit_libs,$(corner)),$(call handoff_read,$(1),$(2)) $(call handoff_macro_libs,$(1),$(2),$(corner)))
 $(level_out)/$(2)_$(corner).lib: $(level_work)/$(corner).inputs | $(level_out)
 $(call handoff_run,$(1),$(2),$(corner),VIEW=lib CORNER=$(corner) CORNER_LIBS='$(call kit_libs,$(corner))' \
 	  MACRO_LIBS='$(call handoff_macro_libs,$(1),$(2),$(corner))' SDC=$(call handoff_sdc,$(1),$(2),func) \
 	  SPEF=$(level_out)/$(2).spef)
 )
 
+# constraints, one session a mode and corner, on the parasitics above
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_stamp,$(level_work)/$(mode).$(corner),$(level_script) $(level_out)/$(2).spef $(call handoff_sdc_sources,$(1),$(2),$(mode)),$(TECH_LEF) $(CELL_LEFS) $(call kit_libs,$(corner)),$(call handoff_read,$(1),$(2)) $(call handoff_macro_libs,$(1),$(2),$(corner)))
+$(level_out)/$(call handoff_sdc_name,$(1),$(2),$(mode),$(corner)): $(level_work)/$(mode).$(corner).inputs | $(level_out)
+$(call handoff_run,$(1),$(2),$(mode).$(corner),VIEW=sdc CORNER=$(corner) CORNER_LIBS='$(call kit_libs,$(corner))' \
+	  MACRO_LIBS='$(call handoff_macro_libs,$(1),$(2),$(corner))' SDC=$(call handoff_sdc,$(1),$(2),$(mode)) \
+	  SPEF=$(level_out)/$(2).spef)
+
+$(level_work)/$(mode).$(corner).check: $(level_out)/$(call handoff_sdc_name,$(1),$(2),$(mode),$(corner)) $(level_out)/$(2).v \
+  $(level_out)/$(2).spef $(call handoff_given_libs,$(1),$(2),$(corner)) $(HANDOFF_SDC_CHECK) | $(level_work)
+	@rm -f $$@
+	$(call handoff_sdc_check,$(1),$(2),$(corner),$$<,$$@) || { grep -E '^ERROR' -B5 $$@.log || tail -20 $$@.log; exit 1; }
+	@tail -1 $$@.log > $$@
+))
+
 # Every view is read back before the manifest is written, so that a
 # folder with a manifest has been checked.
-$(level_out)/MANIFEST: $(addprefix $(level_out)/,$(call handoff_files,$(1),$(2))) $(HANDOFF_CHECK) | $(level_work)
+$(level_out)/MANIFEST: $(addprefix $(level_out)/,$(call handoff_files,$(1),$(2))) $(HANDOFF_CHECK) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level_work)/$(mode).$(corner).check)) | $(level_work)
 	@rm -f $$@
 	LEVEL=$(2) OUT=$(level_out) CORNER_LIBS='$(call kit_libs,SS)' MACRO_LEFS='$(call handoff_macro_lefs,$(1),$(2))' \
 	  MACRO_LIBS='$(call handoff_macro_libs,$(1),$(2),SS)' \
@@ -107,11 +131,15 @@ $(level_out)/MANIFEST: $(addprefix $(level_out)/,$(call handoff_files,$(1),$(2))
 	@{ echo "# Hand-off views of $(2), stepping $(1), generated by 'make handoff-$(if $(filter B1,$(1)),b1,a0)'. Do not edit."; \
 	  echo "# Source: $(level_source).odb, sha256 $$$$(sha256sum < $(level_source).odb | cut -d' ' -f1)"; \
 	  echo "# $(2).spef has one RC corner, the platform's only one, and serves SS, TT and FF."; \
+	  echo "# Each SDC serves one mode and corner: its port delays count from the clock port's edge at that corner."; \
 	  echo "# file bytes sha256"; \
 	  for file in $(call handoff_files,$(1),$(2)); do \
 	    echo "$$$$file $$$$(stat -c %s $(level_out)/$$$$file) $$$$(sha256sum < $(level_out)/$$$$file | cut -d' ' -f1)"; \
 	  done; } > $$@.new
 	@mv $$@.new $$@
+	@for file in $(level_out)/*; do \
+	  case " $(call handoff_files,$(1),$(2)) MANIFEST " in *" $$$${file##*/} "*) ;; *) echo "remove $$$$file, which is no longer handed over"; rm -f $$$$file;; esac; \
+	done
 	@echo "$$@ written"
 endef
 
@@ -120,3 +148,19 @@ $(foreach stepping,A0 B1,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff
 handoff-a0: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_out,A0,$(level))/MANIFEST)
 handoff-b1: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_out,B1,$(level))/MANIFEST)
 handoff: handoff-a0 handoff-b1
+
+# The SDC check must refuse a broken file. This target drops the setup delay
+# of the status outputs from one SDC, then gives one input a name that
+# matches nothing, and passes only if the check fails on both copies.
+HANDOFF_TRIAL := $(HANDOFF)/trial
+HANDOFF_TRIAL_SDC := $(call handoff_out,A0,$(PARTITION))/$(call handoff_sdc_name,A0,$(PARTITION),func,SS)
+handoff-sdc-trial: $(HANDOFF_TRIAL_SDC) $(call handoff_out,A0,$(PARTITION))/MANIFEST
+	@mkdir -p $(HANDOFF_TRIAL)
+	sed '/^set_output_delay .* -max .*sts_/d' $< > $(HANDOFF_TRIAL)/no_status_delay.sdc
+	sed 's/get_ports hb_\*/get_ports hbx_*/' $< > $(HANDOFF_TRIAL)/unknown_port.sdc
+	@for trial in no_status_delay unknown_port; do \
+	  if $(call handoff_sdc_check,A0,$(PARTITION),SS,$(HANDOFF_TRIAL)/$$trial.sdc,$(HANDOFF_TRIAL)/$$trial); then \
+	    echo "the SDC check passed $(HANDOFF_TRIAL)/$$trial.sdc"; exit 1; \
+	  fi; \
+	  echo "$$trial.sdc refused:"; grep -E '^(ERROR|Warning 366)' $(HANDOFF_TRIAL)/$$trial.log; \
+	done
