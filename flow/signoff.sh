@@ -53,11 +53,8 @@ wait_for_lvs() {
     done
 }
 
-# partition layout beside the top's synthesis
-part top_synthesis $make_command top-synth &
-synthesis=$!
+# partition layout
 part sector_layout $make_command gds TOOL_THREADS=8 || failed=1
-wait $synthesis || failed=1
 
 # partition sign-off beside the partition views and the top's layout
 part sector_signoff signoff run signoff/htf_sector.toml --out "$out/sector_full" -j 9 $flags &
