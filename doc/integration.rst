@@ -3,28 +3,99 @@ Integration notes
 
 Bilaspur-HTF sits in a strip of the chip between the link receiver column on
 the west and the vertex engine on the east. This page is for the engineer who
-places it.
+places it. The block is one hard macro, ``htf_top``, with eight instances of
+the hardened partition ``htf_sector`` inside it, and is handed over in two
+steppings, A0 and B1, with the same outline, pins and clock tree.
+
+Outline and pins
+----------------
+
+The top is 200.8 x 1,111.0 um (223,089 um2), tall north to south, and is
+placed in R0. It routes on M1 to M7 and blocks all of them over its
+outline, so chip routing passes over it on M8 and above. The partitions
+(162.2 x 133.9 um each) route on M1 to M6 inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+   * - ``hit0_*``, ``hit1_*``, ``win_start``, ``win_tag*``
+     - west, middle 40% of the edge
+     - M4
+   * - ``trk_*``, ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``,
+       ``axi_rst_n``, ``scan_en``
+     - east, middle 40% of the edge
+     - M4
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - east, beside sector ``i``
+     - M4
+   * - ``VDD``, ``VSS``
+     - straps over the whole height
+     - M7
+
+The north and south edges carry no signals. Inputs are timed for a
+``BUFx4_ASAP7_75t_R`` driver and outputs for a 10 fF load. The exact pin
+places are in the LEF.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on the top's M7 straps, which run north to
+south over the whole die, 0.544 um wide in pairs on a 10.8 um pitch, with a
+pair over the middle of each partition. The chip must strap across them on
+M8 and connect at every crossing. Inside, M7 feeds M6 of the top and the
+partitions' own M6 pins, and M5, M2 and M1 below.
+
+The static IR-drop budget of 2% per rail is shared out as 1% for the top's
+own grid and 1% for each partition's, since the two drops add. The sign-off
+measured each with ideal supplies at its own pins (figures in the README),
+so the chip's grid must deliver the supply to the M7 pins with whatever drop
+the chip allows on top of the block's 2%. These figures rest on the register
+files' estimated power (2.0 mW for each 128x64 and 0.6 mW for each 32x46
+macro) and are estimates.
 
 Clocks
 ------
 
-``clk`` is the core clock at 1,017.8 MHz, twice the accelerator RF. ``axi_clk``
-must be ``clk`` divided by two outside the block, with each rising edge of
-``axi_clk`` aligned with a rising edge of ``clk``. The block times the two as
-synchronous clocks and has no synchronizer between them, so a phase error
-between them eats into the paths that cross (the tightest is one core period).
-Both trees should be balanced to the same insertion point at the block's
-east edge. In scan shift both clocks run at 100 MHz.
+``clk`` is the core clock at 1,017.8 MHz (982.5 ps), twice the accelerator
+RF. ``axi_clk`` must be ``clk`` divided by two outside the block (1,965 ps),
+with each rising edge of ``axi_clk`` aligned with a rising edge of ``clk`` at
+the block's ports. The block times the two as synchronous clocks and has no
+synchronizer between them, so any offset between the two edges at the ports
+eats into the paths that cross, the tightest of which has one core period.
+The sign-off assumed no offset, plus 30 ps of setup and 5 ps (B1: 10 ps) of
+hold uncertainty for jitter. Both clock ports are on the east edge and both
+trees start there, so the chip should balance them to that point. In scan
+shift both clocks run at 100 MHz with ``scan_en`` at 1.
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low and may be asserted asynchronously.
-Release may also be asynchronous, since each goes through a two-flop
-synchronizer inside. Either may be asserted alone: the core reset clears the
-tables, counters and windows, while an AXI reset leaves the core running. After
-``rst_n`` the block clears its accumulators for 128 cycles and then needs
-``CTRL.run`` and a ``win_start`` strobe before it takes hits.
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted
+asynchronously. Release may also be asynchronous, since each goes through a
+two-flop synchronizer inside. Either may be asserted alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - ``hit0_ready``, ``hit1_ready`` and ``trk_valid`` go low in the cycle
+       in which it falls. The tables, thresholds, counters, windows and the
+       output FIFO are cleared. An AXI access that needs the core waits with
+       its ready low. After release each partition writes zero into both
+       accumulator banks (128 cycles), and hits are taken again once
+       ``CTRL.run`` is set and a ``win_start`` arrives.
+   * - ``axi_rst_n`` alone
+     - every AXI output is low and an access in flight is abandoned without
+       a response. The core keeps its tables and goes on finding tracks. The
+       first access after release gets its own response.
+
+The full rules, including the first cycle after each reset, are in the
+interface description (section Resets).
 
 Start-up
 --------
@@ -37,30 +108,77 @@ Start-up
 To change the table later, clear ``CTRL.run``, wait for ``STATUS.idle`` (about
 1,024 cycles), write, and set ``run`` again.
 
-Pins
-----
+Port budgets
+------------
 
-Hits and the window strobe enter at the middle of the west edge. Tracks,
-AXI4-Lite, clocks, resets and ``scan_en`` are at the middle of the east edge,
-and ``scan_in[i]`` and ``scan_out[i]`` sit on the east edge beside sector
-``i``. The north and south edges carry no signals. Inputs are timed for a
-``BUFx4_ASAP7_75t_R`` driver and outputs for a 10 fF load.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+   * - hits, ``win_*``, tracks
+     - ``clk``
+     - 390 ps, 0 ps
+     - 390 ps, 0 ps
+   * - AXI4-Lite
+     - ``axi_clk``
+     - 1,080 ps, 0 ps
+     - 1,080 ps, 0 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 3 ns in ``shift``, 390 ps in ``func``; 0 ps
+     - 3 ns in ``shift``, 390 ps in ``func``; 0 ps
+
+The budgets count from the mean clock arrival at the top's own registers,
+never from the registers inside the partitions, since every top port is
+registered next to its pin and the chip's logic meets those registers. The
+hand-off SDCs write this out as numbers for each corner (see Constraints
+below). The resets are bound by ``set_max_delay`` into their synchronizers
+and have no port budget.
 
 Scan
 ----
 
-There are eight chains. Chain ``i`` runs through the top flops near sector
-``i`` and then through the four chains of that sector. The scan flops have
-inverting outputs, so a chain inverts the data an odd or even number of times
-depending on its length; the chain lengths are reported with each build.
+There are eight chains, shifted by ``clk`` and ``axi_clk`` at 100 MHz with
+``scan_en`` at 1. Chain ``i`` enters at ``scan_in[i]``, runs through the top
+flops near sector ``i``, then through the four chains of that sector in
+turn, and leaves at ``scan_out[i]``. Each partition holds 12,373 scan flops
+in four chains of 3,093 or 3,094. The top adds 3,731 of its own to chains 2
+to 5, so the chains are 12,373 to 13,779 flops long (chain 3 the longest).
+The scan flops have inverting outputs, so a chain inverts the data an odd or
+even number of times depending on its length. ``make checks`` reports each
+chain's length and polarity and shifts a pattern through every chain of the
+netlist. Clock gates are transparent in shift.
 
-Power
------
+Stepping B1
+-----------
 
-The partitions carry their supply pins on M6, and the top carries its straps
-on M7 north to south. Half of the 2% static IR-drop budget is used inside the
-block's top level and half inside each partition, so the chip grid must feed
-the M7 straps with no more than the chip's own share of drop.
+B1 is A0 with an aging guard band: 10 ps of hold uncertainty instead of 5 ps
+and a 90 ps transition limit instead of 120 ps, with the same setup target.
+It is made by a timing ECO on the routed A0 databases, which adds hold
+buffers and resizes cells (at most 4% of a level's cells, none moved by more
+than 5 um). The netlist's function, the clock tree, the macro places, the
+outline and every pin are those of A0, so the LEF and the pin list do not
+change, and the B1 views differ from A0's only in the GDS, the netlists, the
+parasitics and the timing.
+
+Not checked
+-----------
+
+* The register files have no layout and no transistor netlist in the kit.
+  They are empty cells in the GDS, so DRC checks only spacing to their pins
+  and LVS traces the metal to their pins, as black boxes.
+* The register files have a typical Liberty view only. Their timing at SS
+  and FF, every power figure and the IR drop are estimates.
+* At the top, DRC runs on a sample of the die's 10 um windows (about a
+  fifth) and LVS traces the metal and vias to every pin without extracting
+  devices. The partitions are checked by their own runs.
+* The kit has no antenna rules, so no antenna check was made.
+* Power comes from a simulation without cell delays, so glitch power is
+  left out.
+* One RC extraction corner serves SS, TT and FF.
 
 Hand-off views
 --------------
