@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draws a placed or routed block from its DEF as a PNG.
+"""Draws a placed or routed block from its DEF as a PNG, optionally with a
+second block beside it at its own scale.
 
 Macros and hardened blocks are dark, standard cells take the colour of the
 unit they belong to (the first part of their instance name), pins are red.
@@ -46,18 +47,9 @@ def write_png(path, pixels, width, height):
         handle.write(chunk(b"IEND", b""))
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
-    parser.add_argument("picture")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--width", type=int, default=600)
-    args = parser.parse_args()
-
-    design = defread.read_def(defread.expand(args.def_file))
-    cells = defread.read_lef([defread.expand(path) for path in args.lef])
+def draw(def_file, cells, width):
+    design = defread.read_def(defread.expand(def_file))
     x0, y0, x1, y1 = design["die"]
-    width = args.width
     scale = width / (x1 - x0)
     height = max(1, int(round((y1 - y0) * scale)))
     pixels = bytearray(BACKGROUND * (width * height))
@@ -98,9 +90,42 @@ def main():
             x, y = pin["places"][0]
             reach = 1.5 / scale
             fill((x - reach, y - reach, x + reach, y + reach), PIN)
-    write_png(args.picture, pixels, width, height)
-    print(f"wrote {args.picture}: {width} x {height} px, {len(blocks)} macros or blocks, "
+    print(f"{def_file}: {width} x {height} px, {len(blocks)} macros or blocks, "
           f"units by colour: " + ", ".join(f"{unit} {count}" for unit, count in units.most_common(8)))
+    return pixels, width, height
+
+
+# Pictures side by side, top-aligned, with a gap between them
+def join(pictures, gap):
+    width = sum(picture[1] for picture in pictures) + gap * (len(pictures) - 1)
+    height = max(picture[2] for picture in pictures)
+    pixels = bytearray(BACKGROUND * (width * height))
+    left = 0
+    for part, part_width, part_height in pictures:
+        for y in range(part_height):
+            start = (y * width + left) * 3
+            pixels[start:start + part_width * 3] = part[y * part_width * 3:(y + 1) * part_width * 3]
+        left += part_width + gap
+    return pixels, width, height
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("picture")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--beside", help="a second DEF, drawn to the right of the first")
+    parser.add_argument("--beside-width", type=int, default=300)
+    args = parser.parse_args()
+
+    cells = defread.read_lef([defread.expand(path) for path in args.lef])
+    pictures = [draw(args.def_file, cells, args.width)]
+    if args.beside:
+        pictures.append(draw(args.beside, cells, args.beside_width))
+    pixels, width, height = join(pictures, 12)
+    write_png(args.picture, pixels, width, height)
+    print(f"wrote {args.picture}: {width} x {height} px")
     return 0
 
 
