@@ -207,6 +207,72 @@ on the same paths. The miss stands in ``signoff/pending`` as
 top's ECO, or port budgets that count from the top's registers only; neither
 was made. Setup at SS and the shift mode were not run for B1.
 
+Port budgets from the top's registers
+-------------------------------------
+
+The specification now settles the reference (section Targets): the top's
+port budgets count from the mean clock arrival at the top's own registers,
+as in the top's sign-off and its hand-off SDC, because the chip's logic meets
+the top's port registers and never a partition's. The flat session reads a
+copy of the SDC, with the files that it sources inlined, in which
+``at_mean_arrival`` is replaced by ``top_mean_arrival`` from
+``flow/flat_timing.tcl``. That proc takes the register nearest the mean over
+the registers outside the partition instances, in the same way, and the
+summary prints both means.
+
+On the B1 sign-off runs of commit 5309592 (hold sessions at FF, 21 minutes
+for the two side by side)::
+
+    clk: mean arrival at 3544 top registers 380.2 ps, at all 102624 registers 361.0 ps (default)
+    axi_clk: mean arrival at 195 top registers 322.0 ps, at all 195 registers 322.0 ps (default)
+    hold func FF: WNS 5.3 ps, TNS 0.0 ps
+    port budgets of clk count from u_selector.score[64]$_SDFFE_PP0P_/CLK
+    partition to partition          5.3  u_sector0/u_peak_finder.s3_cell[140]$_DFF_P_/QN to u_sector0/u_peak_finder.s2_cell[135]$_DFF_P_/SI
+    partition to top               44.9  u_sector2/cd_phi[3]$_DFF_P_/QN to g_half[0].u_candidate_stage.data_out[25]$_DFF_P_/D
+    top to partition               60.7  g_half[1].u_hit_stage.data_out[32]$_DFF_P_/QN to u_sector4/hb_parity_q[0]$_DFF_P_/D
+    top to top                      9.2  g_half[1].u_hit_stage.data_out[23]$_DFF_P_/QN to u_distributor.routed_count[0]$_SDFF_PP0_/SI
+    from input ports               11.8  s_axi_awaddr[10] to u_axi_slave.u_write_address.out_data[10]$_DFFE_PP_/D
+    to output ports                66.4  u_track_fifo.head_data[2]$_DFFE_PP_/QN to trk_data[2]
+    hold shift FF: WNS 5.3 ps, TNS 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - B1, hold at FF
+     - budgets from all registers
+     - budgets from the top's registers
+   * - WNS, ``func``
+     - -2.8 ps (``trk_ready`` to ``u_track_fifo.ring_write[0]``)
+     - +5.3 ps (inside sector 0)
+   * - TNS, ``func``
+     - -3.7 ps (2 endpoints)
+     - 0.0 ps
+   * - worst path from an input port
+     - -2.8 ps (``trk_ready``)
+     - +11.8 ps (``s_axi_awaddr[10]``)
+   * - ``clk`` reference register
+     - ``u_sector3/u_peak_finder.s2_dip_max[125]``
+     - ``u_selector.score[64]``
+
+The partitions' registers are clocked about 19 ps earlier than the top's on
+average, so the ``clk`` input paths gained about that much hold slack and
+the ``trk_ready`` paths now hold with more than 11.8 ps. Every flat hold
+path at FF holds with at least 5 ps, so no ECO change was needed, and the
+pending row ``flat_timing_b1`` was dropped. The worst path is a scan path
+inside a partition, which the partition's own B1 sign-off times as well.
+
+The check still fails on a bad input. ``make flat-timing-selftest`` times
+A0 at FF with 30 ps of hold uncertainty (``tests/cases/flat_timing``) and
+passes only if the session fails on negative hold slack. On the A0 sign-off
+runs of commits daffdd5 and 4044e52::
+
+    hold func FF: WNS -14.7 ps, TNS -140177.9 ps
+    FAIL: hold slack is negative at 42114 endpoints (WNS -14.7 ps)
+    PASS: flat timing fails on 30 ps of hold uncertainty
+
+The release run times all four sessions of both steppings with this
+reference (see its record).
+
 Not checked
 -----------
 
