@@ -144,3 +144,96 @@ mutant 99 with ``reset_abandon``:
      - 18 of 20
 
 The survivors left are 22, 90 and 91.
+
+Proofs of the survivors
+-----------------------
+
+We then tried to prove each remaining survivor equal to the RTL with the
+equivalence checker, as a sequential proof from reset. Each mutant is written
+as a patch in ``tests/cases/mutants/``, which gives exactly the drawn change
+in the drawn instance. The target applies it to a copy of the committed RTL,
+synthesizes the copy and compares that netlist with the committed RTL. The
+reset is held for the first cycles (two at the partition, six at the top)
+and is a free input afterwards. ``scan_en`` was not held. Every proof had
+900 s on one thread, and only a proof that ends equivalent passes. The
+commands and the checker's settings are in ``tools/`` and described in its
+README.
+
+Survivors 90 and 91 were drawn in sector 1 and are proved on ``htf_sector``.
+This is sound because a sector reaches the rest of the top only through its
+own ports, and the proof leaves all of them free, the sector number
+included, so an equivalence of the partition holds in every instance.
+Survivor 22 changes a flag that all eight sectors feed, so it needs the whole
+top. Where the mutant changes what reaches a register file (20, 91 and 92),
+the register files are read as their simulation models. At their pins these
+mutants do differ, and only the stored words can show that nothing changes.
+Elsewhere the register files are boxes compared at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - module proved on
+     - result
+     - proof wall time
+     - command
+   * - partition 20
+     - ``htf_sector``, register file models
+     - not proved: no answer within the budget
+     - 901 s
+     - ``make -f tools/mutant_proofs.mk mutant-proof-partition20``
+   * - partition 92
+     - ``htf_sector``, register file models
+     - not proved: no answer within the budget, also with the search kept
+       to the registers that moved
+     - 901 s
+     - ``make -f tools/mutant_proofs.mk mutant-proof-partition92
+       MUTANT_SEARCH=moved``
+   * - top 22
+     - ``htf_top``, register files as boxes
+     - not proved: no answer within the budget
+     - 901 s
+     - ``make -f tools/mutant_proofs.mk mutant-proof-top22``
+   * - top 90
+     - ``htf_sector``, register files as boxes
+     - not proved: no relation between the registers was found
+     - 888 s
+     - ``make -f tools/mutant_proofs.mk mutant-proof-top90``
+   * - top 91
+     - ``htf_sector``, register file models
+     - not proved: no answer within the budget, 77,848 points still open
+     - 890 s
+     - ``make -f tools/mutant_proofs.mk mutant-proof-top91``
+
+None of the five was proved, so all stay counted as survivors, and the
+arguments above remain arguments. The models add 71,424 bits of storage, so
+the partition's netlist holds 80,005 registers against 12,373 with boxes.
+The top with boxes holds 102,710 registers in 351,628 cells. Synthesis of
+the copy took about 80 s for the partition with models and 3 minutes for the
+top.
+
+For 90 the checker found the four ``found`` registers of the rescore
+different in their data, as expected, and no relation between the registers
+that shows the difference never reaching ``cd_found``. It notes that
+registers with no reset are left open and that the proof may hold if their
+power-up values were chosen after the reset. That is a weaker claim, and we
+did not run it.
+
+At the partition's ports the window openings and broadcasts are free, while
+the argument for 90 rests on the top's steady window period, so 90 may hold
+only within the top and not at the partition at all.
+
+The proof of 20 was run by hand before the target was in place, with the
+same mutant netlist and settings. Its reference read only the kit's
+sequential-cell Liberty, which holds the clock gate. So was a first proof of
+92 with the full search, which also had no answer after 901 s.
+
+The target does reject a real change. ``inverted_output.patch`` inverts the
+partition's ``cd_found`` register, and the proof found the difference in
+209 s, so the target failed:
+
+.. code-block:: text
+
+    $ make -f tools/mutant_proofs.mk mutant-proof-inverted_output MUTANT_BUDGET_S=600
+    inverted_output on htf_sector: exit 1 after 209 s
+    inverted_output is not proved equivalent
