@@ -55,7 +55,6 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_abandon",
       "+test=window_events",
       "+test=backpressure",
       "+test=deadline",

@@ -339,6 +339,11 @@ def reset_axi():
 AXI reset alone during traffic: a write and two counter reads are abandoned,
 every AXI output must be low, the core keeps its registers and goes on finding
 tracks, and a read is issued in the first cycle after the AXI reset ends.
+Then a counter read held through a short core reset is served again when the
+core leaves reset, and an AXI reset abandons it while the core waits for the
+sector's reply. A read issued in the first cycle after the AXI reset ends must
+return its own register, never the abandoned read's data, in each of the two
+clk phases of the AXI reset and from both clk phases of the start.
 """)
     rng = rng_for(case.name)
     config = default_config()
@@ -361,24 +366,17 @@ tracks, and a read is issued in the first cycle after the AXI reset ends.
         case.op(OP_AXI_RESET, cycle=at, arg=24)
         case.read(MERGE, 4, cycle=at + 25)
     case.finish_segment(segment)
-    case.end()
-    return case
 
-
-def reset_abandon():
-    case = Case("reset_abandon", """
-A counter read held through a short core reset is served again when the core
-leaves reset, and an AXI reset abandons it while the core waits for the sector's
-reply. A read issued in the first cycle after the AXI reset ends must return
-its own register, never the abandoned read's data, in each of the two clk
-phases of the AXI reset.
-""")
-    case.start(0)
-    case.op(OP_IDLE)
+    # abandoned access after a core reset
     # A core reset of 5 cycles restarts the held read on a clk edge between two
     # axi_clk edges. Its late acknowledge then meets the next request, which is
     # the only case in which the acknowledge of an abandoned access can be seen.
-    for start, delay, register, value in ((300, 0, THRESHOLD, 16), (500, 1, MERGE, 4)):
+    # The second segment starts on either clk phase, so odd starts are run too.
+    case.start(1)
+    case.write(CTRL, 0)
+    case.op(OP_IDLE)
+    for start, delay, register, value in ((300, 0, THRESHOLD, 16), (500, 1, MERGE, 4),
+                                          (701, 0, THRESHOLD, 16), (901, 1, MERGE, 4)):
         case.op(OP_READ_LOOSE, cycle=start, addr=sector_register(5, 2))
         case.op(OP_CORE_RESET, cycle=start + 6, arg=5)
         case.op(OP_AXI_RESET, cycle=start + 12 + delay, arg=2)
@@ -988,5 +986,5 @@ or 30, wait behind the old hits and are voted once these are dropped.
     return case
 
 
-ALL = [workload, reset_core, reset_axi, reset_abandon, window_events, backpressure, deadline,
+ALL = [workload, reset_core, reset_axi, window_events, backpressure, deadline,
        scores_config, edges, loopers, axi, shapes, lanes]

@@ -52,7 +52,7 @@ through the specification and added two runs to the bench, ``shapes`` and
        overwrites it
    * - 99
      - the AXI slave's ``abandoned`` flag is never set
-     - caught by ``reset_abandon``: a counter read held through a core reset
+     - caught by the second part of ``reset_axi``: a counter read held through a core reset
        is served again, an AXI reset abandons it, and the read issued right
        after the AXI reset returns the abandoned read's 0 instead of
        ``THRESHOLD`` or ``MERGE``
@@ -99,12 +99,12 @@ even delay of a counter read also puts its stray acknowledge between two
 
 A core reset changes the phase. A request held through it is served again
 from the clk edge at which the core leaves reset, and that edge can fall
-between two ``axi_clk`` edges. The new run ``reset_abandon`` holds a read of
+between two ``axi_clk`` edges. A first run, ``reset_abandon``, held a read of
 ``VOTED[5]`` through a core reset of 5 cycles and abandons it with an AXI
 reset one or two cycles after ``rst_n`` rises. A read of ``THRESHOLD`` (then
 ``MERGE``) is issued in the first ``axi_clk`` cycle after the AXI reset. In
 the mutant the stray acknowledge meets that read's request, and the slave
-completes the read with the abandoned read's data:
+completes the read with the abandoned read's data (run ``reset_abandon``):
 
 .. code-block:: text
 
@@ -125,10 +125,23 @@ forks. ``reset_axi`` now reads ``VOTED[5]`` and ``reset_core`` writes
 ``THRESHOLD`` as intended, and both pass. The bench takes 16.4 s of
 simulation.
 
-The bench (``signoff run signoff/htf_top.toml --only bench``) passes all 13
-runs. The draw, made again with
-``signoff run signoff/htf_top.toml --only mutants`` on the same RTL, catches
-mutant 99 with ``reset_abandon``:
+The bench (``signoff run signoff/htf_top.toml --only bench``) passed all 13
+runs, and the draw, made again with
+``signoff run signoff/htf_top.toml --only mutants`` on the same RTL, caught
+mutant 99 with ``reset_abandon``. The sign-off's design check then failed,
+since a bench has twelve runs at most. The case therefore became the second
+part of ``reset_axi``: after the first part's segment, ``run`` is cleared,
+the block goes idle, and the same two abandoned reads follow, and again from
+odd start cycles, because the second part starts on either ``clk`` phase of
+``axi_clk``. Run alone from the draw's bench on the new vectors, the
+unchanged RTL passes ``reset_axi`` and mutant 99 fails it::
+
+    [4673000] mismatch: read 010: 00000000, expected 00000004 (mask ffffffff)
+    12 tracks, 12 checked, 1 mismatches
+    BENCH FAIL
+
+The release run's draw gives the counts at its commit. Before and after
+the test, from the draws named above:
 
 .. list-table::
    :header-rows: 1
