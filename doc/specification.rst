@@ -41,11 +41,13 @@ Levels and names
      - 17,000 of its own
      - about 17,900
 
-The partition came out at 1.8 times its planned size, mostly in the table
+The partition's first synthesis came out at 1.8 times its planned size, and
+the RTL at freeze at 1.6 times (41,139 cells), mostly in the table
 with its write enables, the peak finder's line buffers and pipeline (about
 5,700 flops) and the rescore's table columns, so the outline follows the
 synthesized size and not the plan's (see Floorplan). The whole block thus
-places about 510,000 cells rather than 225,000, and the locked cell limit of
+places about 478,000 cells (eight partitions of 56,189 and 28,401 at the
+top, taps and fill left out) rather than 225,000, and the locked cell limit of
 the partition (52,000, twice the plan) is the bound that its synthesis keeps
 to. Modes are ``func`` and ``shift`` at both levels. The B1 stepping gets its own
 configurations (``htf_sector_b1``, ``htf_top_b1``).
