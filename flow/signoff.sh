@@ -88,12 +88,18 @@ wait_for_lvs "$out/top_b1_signoff.log" $top
 part flat_timing_b1 $make_command flat-timing-b1 FLAT_JOBS=2 || failed=1
 wait $top || failed=1
 
-# floorplan, channels and SLVT share of both levels
+# floorplan, channels and SLVT share of both A0 levels
 part floorplan python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_sector.json || failed=1
 part floorplan_top python3 scripts/check_floorplan.py scripts/floorplan_targets/htf_top.json || failed=1
 part channels python3 scripts/channel_width.py scripts/floorplan_targets/htf_top.json || failed=1
 part slvt python3 scripts/slvt_share.py build/htf_sector/6_finish.def || failed=1
 part slvt_top python3 scripts/slvt_share.py build/htf_top/6_finish.def || failed=1
+
+# hold-buffer and SLVT share of the B1 layouts
+part hold_share_b1 $make_command hold-share HOLD_SECTOR_DEF=build/htf_sector_b1/6_finish.def \
+    HOLD_TOP_DEF=build/htf_top_b1/6_finish.def || failed=1
+part slvt_b1 python3 scripts/slvt_share.py build/htf_sector_b1/6_finish.def || failed=1
+part slvt_top_b1 python3 scripts/slvt_share.py build/htf_top_b1/6_finish.def || failed=1
 
 printf '%-22s %s %6d s\n' total "$( [ $failed = 0 ] && echo PASS || echo FAIL )" $(( $(date +%s) - run_start )) >> "$parts"
 cat "$parts"
