@@ -120,8 +120,51 @@ run is the ``.rst`` file named in the first column.
      - 0
      - 28,462
      - 3,818
+   * - :doc:`release_1_0`, ``sector_full`` at 96c6107
+     - partition
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +34.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 56,189
+     - 8,602
+   * - :doc:`release_1_0`, ``top_full`` at 96c6107
+     - top
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +43.8
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 28,401
+     - 3,808
+   * - :doc:`release_1_0`, partition B1 at 96c6107
+     - partition
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +34.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 56,189
+     - 8,602
+   * - :doc:`release_1_0`, top B1 at 96c6107
+     - top
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +21.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 28,462
+     - 3,818
 
 Other records:
+
+* :doc:`release_1_0`: the clean ``make signoff`` of release 1.0, with the
+  wall time of each part and excerpts of the four sign-off reports.
 
 * :doc:`bench_first`: the first pass of the testbench over the RTL, and the
   held-hit rule that it settled.
@@ -134,5 +177,6 @@ Other records:
   databases at the B1 figures, and the share of instances a fix would touch.
 
 The pictures (``*.png``) are drawn by ``scripts/layout_picture.py`` from each
-run's DEF: macros and partitions dark, standard cells coloured by the unit of
+run's DEF (``htf_layout.png``: the release run's A0 top with one partition
+beside it at a larger scale): macros and partitions dark, standard cells coloured by the unit of
 their instance name, pins red.

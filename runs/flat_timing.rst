@@ -270,8 +270,35 @@ runs of commits daffdd5 and 4044e52::
     FAIL: hold slack is negative at 42114 endpoints (WNS -14.7 ps)
     PASS: flat timing fails on 30 ps of hold uncertainty
 
-The release run times all four sessions of both steppings with this
-reference (see its record).
+The release run (commit 96c6107, :doc:`release_1_0`) timed all four
+sessions of both steppings with this reference, each from that run's own
+sign-off outputs, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - A0
+     - B1
+   * - setup ``func`` SS
+     - +34.9 ps
+     - +21.5 ps
+   * - hold ``func`` FF
+     - +10.3 ps
+     - +5.3 ps
+   * - setup ``shift`` SS
+     - +6,446.1 ps
+     - +6,446.1 ps
+   * - hold ``shift`` FF
+     - +10.3 ps
+     - +5.3 ps
+
+The worst hold path of both steppings is the scan path inside sector 0
+(``u_peak_finder.s3_cell[140]`` to ``s2_cell[135]/SI``). Among port paths the
+least hold is on ``s_axi_awaddr`` into the AXI slave (A0 +17.1 ps, B1
++11.8 ps), and the least setup on ``trk_ready`` into the output FIFO (A0
++51.3 ps) and ``hit1_valid`` into its input stage (B1 +53.1 ps). The bad
+input failed as before (hold -14.7 ps at 42,114 endpoints).
 
 Not checked
 -----------
