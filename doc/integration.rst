@@ -179,6 +179,11 @@ Not checked
 * Power comes from a simulation without cell delays, so glitch power is
   left out.
 * One RC extraction corner serves SS, TT and FF.
+* The partition views that the top's layout and the top's sign-off read are
+  written from the layout tool's own extraction of the partition, before
+  the partition's sign-off has extracted it. Paths across the partition
+  edge are therefore timed on the sign-off's parasitics only by the flat
+  timing of the whole design, which reads every instance's own SPEF.
 
 Hand-off views
 --------------
@@ -189,7 +194,10 @@ Each level is handed over as a folder of views, one for each stepping.
 ``make handoff-b1`` builds ``build/handoff/B1/`` from the B1 layouts, and
 ``make handoff`` builds both. The rules only read the finished databases and
 never start a stage of the flow, so a level must be finished and streamed to
-GDS first. A view is made again when the content of its inputs changes.
+GDS first. The parasitics are taken from the level's whole sign-off run
+(``build/signoff_runs/sector_full`` and ``top_full`` for A0,
+``build/b1_signoff/LEVEL`` for B1), so that run must have extracted them. A
+view is made again when the content of its inputs changes.
 
 Every file is also a make target of its own. In the table, ``DIR`` stands
 for the folder (``build/handoff/A0/htf_top``), ``LEVEL`` for ``htf_sector``
@@ -243,7 +251,8 @@ has.
      - any
      - no
    * - ``LEVEL.spef``
-     - the parasitics of the routed wires
+     - the parasitics of the routed wires, as the level's sign-off run
+       extracted them
      - ``DIR/LEVEL.spef``
      - the platform's one RC corner, used at SS, TT and FF
      - no
@@ -280,8 +289,17 @@ timing at SS and FF is an estimate. The top's models at SS and FF take
 those of the partition, and so are estimates as well.
 
 The platform's extraction rules have one RC corner, so there is one SPEF for
-SS, TT and FF. The top's netlist and SPEF hold the partitions as cells. For
-flat timing, read each partition's netlist and SPEF under its instance
+SS, TT and FF. The rule checks that the sign-off run's three files are equal
+before it copies one. The timing models and the SDCs are written on the same
+SPEF, so they time the block as its sign-off did. The layout tool's own
+extraction of the same database differs from the sign-off's. On the B1 top
+of the run at commit 96c6107 it gave 4% more capacitance in all, yet put
+``clk`` 21 ps earlier at FF on average over the top's registers (358.8
+against 380.2 ps), so views written from it moved every port delay of the
+top by about that much (``runs/handoff_parasitics.rst``).
+
+The top's netlist and SPEF hold the partitions as cells. For flat timing,
+read each partition's netlist and SPEF under its instance
 (``read_spef -path u_sector0``, and so on).
 
 Constraints
@@ -304,11 +322,11 @@ register's late arrival (for ``-max``) or early arrival (for ``-min``) at
 that corner, counted from the clock's edge at its port, so the port slacks
 are those of the sign-off. Registers inside macros (the register files, and
 at the top the partitions) are not counted. For example, the A0 partition's
-reference register at SS sees ``clk`` 269.06 ps (early) and 311.40 ps (late)
-after its edge at the port, against a mean of 290.23 ps, so ``hb_*``, with
-budgets of 500 ps (``-max``) and 0 ps (``-min``), get ``-max 811.40`` and
-``-min 269.06``. Each file gives
-its arrivals and its reference register at its head.
+reference register at SS sees ``clk`` 272.10 ps (early) and 314.40 ps (late)
+after its edge at the port, against a mean of 293.25 ps, so ``hb_*``, with
+budgets of 500 ps (``-max``) and 0 ps (``-min``), get ``-max 814.40`` and
+``-min 272.10``. Each file gives its arrivals and its reference register at
+its head.
 
 Clocks are propagated and no latency is set. The rest of the text is that
 of the repository's SDC, comments included, and in B1 the aging guard band

@@ -7,9 +7,10 @@
 # by make, so that no two makes weigh the same stage's inputs at once. Layout work, checks and flat
 # timing run beside them where memory allows: a sign-off run of either level
 # peaks near 36 GB, a flat timing session takes about 7 GB, a layout
-# session 2 to 6 GB. Flat timing reads the top's extracted parasitics, so it
-# starts once the top's run has passed its layout-versus-schematic check and
-# only DRC, which is light on memory, is left.
+# session 2 to 6 GB. Flat timing and the hand-off views read the parasitics
+# that the sign-off runs extract, so at the top they start once the run has
+# passed its layout-versus-schematic check and only DRC, which is light on
+# memory, is left.
 set -u
 
 make_command=${MAKE:-make}
@@ -80,12 +81,12 @@ part exposure $make_command b1-exposure || failed=1
 part handoff_a0 $make_command handoff-a0 HANDOFF_THREADS=2 || failed=1
 wait $sector || failed=1
 
-# B1 top sign-off beside the B1 hand-off views and B1 flat timing
+# B1 top sign-off beside B1 flat timing and the B1 hand-off views
 part top_b1_signoff signoff run signoff/htf_top_b1.toml --out build/b1_signoff/htf_top -j $((threads + 1)) $flags &
 top=$!
-part handoff_b1 $make_command handoff-b1 HANDOFF_THREADS=2 || failed=1
 wait_for_lvs "$out/top_b1_signoff.log" $top
 part flat_timing_b1 $make_command flat-timing-b1 FLAT_JOBS=2 || failed=1
+part handoff_b1 $make_command handoff-b1 HANDOFF_THREADS=2 || failed=1
 wait $top || failed=1
 
 # floorplan, channels and SLVT share of both A0 levels

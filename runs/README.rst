@@ -175,6 +175,8 @@ Other records:
 * :doc:`b1_eco`: the B1 timing ECO at both levels and its sign-off.
 * :doc:`b1_exposure`: the hold and transition misses of the routed A0
   databases at the B1 figures, and the share of instances a fix would touch.
+* :doc:`handoff_parasitics`: why the hand-off views now take the sign-off
+  run's parasitics, with the clock arrivals before and after.
 
 The pictures (``*.png``) are drawn by ``scripts/layout_picture.py`` from each
 run's DEF (``htf_layout.png``: the release run's A0 top with one partition

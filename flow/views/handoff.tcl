@@ -1,4 +1,4 @@
-# Hand-off views of a finished level: abstract, netlists, parasitics, one
+# Hand-off views of a finished level: abstract, netlists, one
 # corner's timing model or one mode and corner's constraints. The database
 # is only read, never saved.
 
@@ -43,16 +43,6 @@ if {$view eq "netlist"} {
     }
     write_verilog -remove_cells $physical [file join $out $level.v]
     write_verilog -include_pwr_gnd [file join $out $level.pg.v]
-    exit
-}
-
-# parasitics
-# The platform's rules hold one process corner, so one file serves every
-# timing corner.
-if {$view eq "spef"} {
-    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    extract_parasitics
-    write_spef [file join $out $level.spef]
     exit
 }
 
