@@ -160,6 +160,46 @@ run is the ``.rst`` file named in the first column.
      - 0
      - 28,462
      - 3,818
+   * - :doc:`release_1_0`, ``sector_full`` at e791bdc
+     - partition
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +34.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 56,189
+     - 8,602
+   * - :doc:`release_1_0`, ``top_full`` at e791bdc
+     - top
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +43.8
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 28,401
+     - 3,808
+   * - :doc:`release_1_0`, partition B1 at e791bdc
+     - partition
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +34.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 56,189
+     - 8,602
+   * - :doc:`release_1_0`, top B1 at e791bdc
+     - top
+     - clean ``make signoff``, SIGNOFF PASS at ``--release``
+     - +21.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 28,462
+     - 3,818
 
 Other records:
 

@@ -270,9 +270,9 @@ runs of commits daffdd5 and 4044e52::
     FAIL: hold slack is negative at 42114 endpoints (WNS -14.7 ps)
     PASS: flat timing fails on 30 ps of hold uncertainty
 
-The release run (commit 96c6107, :doc:`release_1_0`) timed all four
-sessions of both steppings with this reference, each from that run's own
-sign-off outputs, and all passed:
+Both release runs (commits 96c6107 and e791bdc, :doc:`release_1_0`) timed
+all four sessions of both steppings with this reference, each from that
+run's own sign-off outputs, and all passed with the same figures:
 
 .. list-table::
    :header-rows: 1
