@@ -42,7 +42,9 @@ gives), and writes the timing models and the SDCs on it. In ``make
 signoff`` the B1 views therefore wait until the B1 top's run has passed its
 layout-versus-schematic check, like the flat timing. The views were written
 again on the layouts of the run at commit 96c6107, in a scratch copy, and
-every read-back check passed.
+every read-back check passed. The release run at commit e791bdc then wrote
+them within ``make signoff`` with the same arrivals as the "after" column
+below.
 
 .. list-table::
    :header-rows: 1
