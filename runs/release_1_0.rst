@@ -289,7 +289,8 @@ What was not run or not checked
 * Five mutants stay without a test: top 22, 90 and 91 and partition 20 and
   92. Each was tried as a sequential equivalence proof of 900 s, and none
   was decided (``runs/top_mutants.rst``).
-* CI ran from a fresh clone of the commit that records this run (``.ci/run``), after it.
+* CI passed from a fresh clone of commit 36e90c2, which records this run,
+  with an empty home (``.ci/run``, 25 minutes, after the run).
 
 The layout picture ``runs/htf_layout.png`` was drawn from the first
 release run's DEFs, which are the same as this run's::
