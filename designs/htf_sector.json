@@ -34,6 +34,7 @@
     "top": "htf_tb",
     "files": [
       "rtl/htf_reset_sync.sv",
+      "rtl/htf_synchronizer.sv",
       "rtl/htf_bus_stage.sv",
       "rtl/htf_status_stage.sv",
       "rtl/htf_skid_buffer.sv",

@@ -17,6 +17,7 @@
     "rtl/htf_rescore.sv",
     "rtl/htf_sector.sv",
     "rtl/htf_reset_sync.sv",
+    "rtl/htf_synchronizer.sv",
     "rtl/htf_bus_stage.sv",
     "rtl/htf_status_stage.sv",
     "rtl/htf_skid_buffer.sv",

@@ -48,10 +48,15 @@ module htf_config (
   localparam logic [7:0] THRESHOLD_ADDRESS = 8'd255;
   localparam logic [7:0] TABLE_ENTRIES = 8'd144;
 
-  // Partitions leave reset a few cycles after the top, so their idle flags
-  // are only trusted once the settle count has covered the round trip.
+  // The partitions' idle flags come back through two register stages, so
+  // they are only trusted once the settle count has covered the round trip.
+  // idle follows the next value of clearing, so that STATUS goes from 4
+  // straight to 1.
   logic [4:0] settle;
+  logic       clearing_next;
   logic       idle;
+
+  assign clearing_next = clearing && !((settle == 5'd31) && (&sts_idle));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,10 +67,8 @@ module htf_config (
       if (settle != 5'd31) begin
         settle <= settle + 5'd1;
       end
-      if ((settle == 5'd31) && (&sts_idle)) begin
-        clearing <= 1'b0;
-      end
-      idle <= !run && !running && !windows_active && !selector_busy && (&sts_idle) && !clearing;
+      clearing <= clearing_next;
+      idle <= !run && !running && !windows_active && !selector_busy && (&sts_idle) && !clearing_next;
     end
   end
 

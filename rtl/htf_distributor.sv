@@ -3,7 +3,8 @@
 // Each stream's head (tag, superlayer and phi of the hit word) is classified
 // by its tag against the window that opened last: it is routed, held with
 // its stream's ready low until the next window opens, or dropped and counted
-// as late or as an error. A routed hit goes to its home sector and, inside
+// as late or as an error. While the timer is stopped no window opens, so a
+// hit of the next window is dropped as late instead of held. A routed hit goes to its home sector and, inside
 // the boundary band, to the neighbor sector, on a registered hit bus that
 // also carries the window openings.
 module htf_distributor (
@@ -63,9 +64,9 @@ module htf_distributor (
     assign is_next = tag == (current_tag + 3'd1);
 
     assign route[stream] = hit_valid[stream] && !invalid && (is_current || (is_previous && previous_open));
-    assign late[stream] = hit_valid[stream] && !invalid && is_previous && !previous_open;
+    assign late[stream] = hit_valid[stream] && !invalid && ((is_previous && !previous_open) || (is_next && !running));
     assign error[stream] = hit_valid[stream] && (invalid || !(is_current || is_previous || is_next));
-    assign hold[stream] = hit_valid[stream] && !invalid && is_next;
+    assign hold[stream] = hit_valid[stream] && !invalid && is_next && running;
     assign hit_take[stream] = route[stream] || late[stream] || error[stream];
 
     // home and boundary-band neighbor

@@ -48,34 +48,55 @@ module htf_top (
   assign scan_out = 8'd0;
 
   // resets
+  logic partition_reset_n;
   logic core_reset_n;
   logic port_reset_n;
   logic core_reset_axi_n;
   logic axi_reset_n;
 
-  htf_reset_sync u_core_reset (
+  // The partitions see a reset three edges after the top, through the reset
+  // source and their bus stages. The top's own logic is therefore released
+  // six edges after them, so that the candidates and status words that a
+  // partition sent before it saw a short reset have drained first.
+  htf_reset_sync #(
+    .STAGES (2)
+  ) u_partition_reset (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (partition_reset_n)
+  );
+
+  htf_reset_sync #(
+    .STAGES (8)
+  ) u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .reset_out_n (core_reset_n)
   );
 
-  // The port gates get synchronizers of their own, next to the pins, so
-  // they do not wait for the core reset's buffer tree. The AXI readies are
-  // gated in the axi_clk domain, since a clk edge in the middle of an
-  // axi_clk cycle leaves no time to reach an AXI output.
-  htf_reset_sync u_port_reset (
+  // The hit port gates get a synchronizer of their own, next to the pins,
+  // so they do not wait for the core reset's buffer tree.
+  htf_reset_sync #(
+    .STAGES (2)
+  ) u_port_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .reset_out_n (port_reset_n)
   );
 
-  htf_reset_sync u_core_reset_axi (
-    .clk         (axi_clk),
-    .reset_in_n  (rst_n),
-    .reset_out_n (core_reset_axi_n)
+  // The AXI readies must only change after an axi_clk edge, so the core
+  // reset reaches them through a synchronizer without a clear. They fall
+  // two or three axi_clk edges after rst_n, and rise two edges after the
+  // core's release.
+  htf_synchronizer u_core_reset_axi (
+    .clk      (axi_clk),
+    .data_in  (core_reset_n),
+    .data_out (core_reset_axi_n)
   );
 
-  htf_reset_sync u_axi_reset (
+  htf_reset_sync #(
+    .STAGES (2)
+  ) u_axi_reset (
     .clk         (axi_clk),
     .reset_in_n  (axi_rst_n),
     .reset_out_n (axi_reset_n)
@@ -143,6 +164,7 @@ module htf_top (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .run                (run),
+    .clearing           (clearing),
     .win_start          (win_start),
     .win_tag            (win_tag),
     .running            (running),
@@ -353,7 +375,7 @@ module htf_top (
     .WIDTH (1)
   ) u_reset_source (
     .clk      (clk),
-    .data_in  (core_reset_n),
+    .data_in  (partition_reset_n),
     .data_out (reset_source_n)
   );
 

@@ -1,6 +1,7 @@
 // Window timer
 //
-// The first win_start seen while run is set starts the timer, and from then
+// The first win_start seen while run is set and the partitions have cleared
+// their banks starts the timer, and from then
 // on a window opens every 512 cycles with the next number. Each parity keeps
 // its own cycle counter from opening to 1023, which gives its window's intake
 // close, scan and iteration limit. Since the strobe passes a pin register
@@ -10,6 +11,7 @@ module htf_window_timer (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       run,
+  input  logic       clearing,
   input  logic       win_start,
   input  logic [2:0] win_tag,
   output logic       running,
@@ -53,8 +55,10 @@ module htf_window_timer (
   logic            wrap;
 
   // The timer only starts once the windows of an earlier run have ended,
-  // because a new window of a busy parity would overrun its bank.
-  assign start = win_start_q && run && !running && (active == 2'b00);
+  // because a new window of a busy parity would overrun its bank, and once
+  // the banks are clear after a reset, since the clearing only ends while
+  // no window is active.
+  assign start = win_start_q && run && !clearing && !running && (active == 2'b00);
   assign wrap = running && run && (counter[latest] == PERIOD_LAST);
 
   assign window_open = open_q || start;

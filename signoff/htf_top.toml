@@ -62,7 +62,7 @@ reason = "hit word bits 16:0 (priority, left/right, drift time) are not used by 
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and enter through reset synchronizers"
+reason = "both resets are asserted asynchronously and reach only the clear pins of reset synchronizers; the AXI readies take the core reset from its synchronizer through two axi_clk flops without a clear, a timed path between the two synchronous clocks"
 
 # The partitions' scan inputs, tied low in the RTL, join the chains in the
 # layout. With scan_en low the partitions ignore them, so they are held at

@@ -2,7 +2,7 @@
 
 set ::column_units {
     west {u_hit0_input u_hit1_input u_timer u_distributor u_hit_stage}
-    east {u_selector u_track_fifo u_axi_slave u_config u_core_reset u_core_reset_axi u_axi_reset u_reset_source
+    east {u_selector u_track_fifo u_axi_slave u_config u_partition_reset u_core_reset u_core_reset_axi u_axi_reset u_reset_source
           u_reset_stage u_broadcast_stage u_cfg_stage u_candidate_stage u_status_stage}
 }
 
