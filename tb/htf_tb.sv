@@ -259,6 +259,22 @@ module htf_tb;
     tracks_checked++;
   endtask
 
+  // core reset as the AXI slave sees it
+  // The top's own logic leaves reset at the eighth clk edge after rst_n
+  // rises. The AXI readies follow it in the axi_clk domain and must be low
+  // from the second axi_clk edge after it is asserted until the second one
+  // after it is released, but need not rise at that edge. The third edge
+  // that a fall within a setup time allows cannot occur in simulation.
+  localparam int RELEASE_EDGES = 8;
+  int unsigned release_edges = 0;
+  bit [1:0]    axi_core_reset = 2'b11;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) release_edges <= 0;
+    else if (release_edges < RELEASE_EDGES) release_edges <= release_edges + 1;
+
+  always @(posedge axi_clk) axi_core_reset <= {axi_core_reset[0], release_edges < RELEASE_EDGES};
+
   task automatic monitor();
     bit held_valid = 1'b0;
     logic [63:0] held_data;
@@ -269,7 +285,6 @@ module htf_tb;
       @(posedge clk);
       if (!rst_n) begin
         if (trk_valid) fail("trk_valid high during core reset");
-        if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI ready high during core reset");
         held_valid = 1'b0;
       end else begin
         if (held_valid && (!trk_valid || trk_data != held_data))
@@ -278,11 +293,47 @@ module htf_tb;
         held_data = trk_data;
         if (trk_valid && trk_ready) check_track(trk_data);
       end
+      if (axi_core_reset[1] && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI ready high during core reset");
       if (!axi_rst_n && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                          s_axi_rvalid, s_axi_rresp, s_axi_rdata} != '0)
         fail("AXI output not low during AXI reset");
     end
   endtask
+
+  // AXI accesses across a core reset
+  // Each beat and access is queued with a flag that it was taken while the
+  // top was in reset. Such an access waits in the slave and must be answered
+  // after the release. Responses come in order, and an AXI reset abandons
+  // every open access.
+  bit address_beats[$], data_beats[$], open_writes[$], open_reads[$];
+
+  always @(posedge axi_clk or negedge axi_rst_n) begin
+    static bit in_reset;
+    in_reset = release_edges < RELEASE_EDGES;
+    if (!axi_rst_n) begin
+      address_beats.delete();
+      data_beats.delete();
+      open_writes.delete();
+      open_reads.delete();
+    end else begin
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (open_writes.size() == 0) fail("write response without an open write");
+        else if (open_writes.pop_front() && in_reset)
+          fail("write taken during core reset answered before the release");
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (open_reads.size() == 0) fail("read response without an open read");
+        else if (open_reads.pop_front() && in_reset)
+          fail("read taken during core reset answered before the release");
+      end
+      if (s_axi_awvalid && s_axi_awready) address_beats.push_back(in_reset);
+      if (s_axi_wvalid && s_axi_wready) data_beats.push_back(in_reset);
+      if (s_axi_arvalid && s_axi_arready) open_reads.push_back(in_reset);
+      while (address_beats.size() > 0 && data_beats.size() > 0)
+        open_writes.push_back(address_beats.pop_front() | data_beats.pop_front());
+    end
+  end
 
   // No access is taken at the first two axi_clk edges after the AXI reset ends.
   always @(posedge axi_clk) begin
@@ -643,6 +694,8 @@ module htf_tb;
     repeat (20) @(posedge clk);
     if (tracks_checked != tracks_expected)
       fail($sformatf("%0d tracks received of %0d expected", tracks_checked, tracks_expected));
+    if (open_writes.size() + open_reads.size() > 0)
+      fail($sformatf("%0d writes and %0d reads without a response", open_writes.size(), open_reads.size()));
     if (fewest_voted >= 0) $display("FIGURE sector_hits_per_window %0d", fewest_voted);
     $display("%0d tracks, %0d checked, %0d mismatches", tracks_seen, tracks_checked, errors);
     if (errors == 0) $display("BENCH PASS");
