@@ -75,8 +75,8 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted
-asynchronously. Release may also be asynchronous, since each goes through a
-two-flop synchronizer inside. Either may be asserted alone:
+asynchronously, for any length of time. Release may also be asynchronous,
+since each goes through synchronizers inside. Either may be asserted alone:
 
 .. list-table::
    :header-rows: 1
@@ -84,12 +84,14 @@ two-flop synchronizer inside. Either may be asserted alone:
    * - reset
      - effect
    * - ``rst_n`` alone
-     - ``hit0_ready``, ``hit1_ready`` and ``trk_valid`` go low in the cycle
-       in which it falls. The tables, thresholds, counters, windows and the
-       output FIFO are cleared. An AXI access that needs the core waits with
-       its ready low. After release each partition writes zero into both
-       accumulator banks (128 cycles), and hits are taken again once
-       ``CTRL.run`` is set and a ``win_start`` arrives.
+     - ``hit0_ready``, ``hit1_ready`` and ``trk_valid`` go low
+       asynchronously, in the cycle in which it falls. The tables,
+       thresholds, counters, windows and the output FIFO are cleared. The
+       AXI readies go low after the second or third ``axi_clk`` edge, and an
+       access that needs the core waits until the release. After release
+       each partition writes zero into both accumulator banks (128 cycles),
+       and hits are taken again once ``CTRL.run`` is set and a ``win_start``
+       arrives.
    * - ``axi_rst_n`` alone
      - every AXI output is low and an access in flight is abandoned without
        a response. The core keeps its tables and goes on finding tracks. The

@@ -175,12 +175,17 @@ Windows
 -------
 
 Windows are 512 cycles apart. The timer starts at the first ``win_start``
-seen while ``CTRL.run`` is 1: window ``win_tag`` opens in that cycle, the
-window number is set to ``win_tag``, and every 512 cycles later the next
-window opens with the tag and number one higher. Later ``win_start`` pulses
+seen while ``CTRL.run`` is 1 and no partition is clearing its banks
+(``STATUS.clearing`` 0): window ``win_tag`` opens in that cycle, the window
+number is set to ``win_tag``, and every 512 cycles later the next window
+opens with the tag and number one higher. When the timer starts, the hit
+readies rise in the third cycle after the pulse. Later ``win_start`` pulses
 only check the timer: a pulse in a cycle in which no window opens, or with
 another tag than the one opening, adds one to ``SYNC_ERRORS``. The timer is
-never moved by a pulse or a hit once it runs.
+never moved by a pulse or a hit once it runs. A pulse that finds the timer
+stopped and does not start it is ignored and not counted. This is the case
+with ``run`` 0, while windows of an earlier run are still active, and during
+the clearing after a core reset, even with ``run`` set.
 
 A window's schedule, in cycles from its opening at the top:
 
@@ -198,7 +203,8 @@ A window's schedule, in cycles from its opening at the top:
      - peak scan in all eight sectors
    * - about 720
      - candidates reach the track selector; selection starts if the output
-       FIFO has six free entries
+       FIFO has six free entries (the test counts the tracks taken from the
+       output up to window cycle 729)
    * - up to 952
      - last start of an accept, flag and rescore iteration
    * - 1,000
@@ -213,7 +219,11 @@ Hit intake at the top
 ---------------------
 
 A hit at the head of stream ``k`` is handled by its tag, compared with the
-window that opened last (``w``). A superlayer above 8 is checked first and
+window that opened last (``w``). Cycles are counted at the port: a hit is
+compared in the cycle in which it is taken, and window ``w`` opens in the
+cycle of its ``win_start`` (or 512 cycles after the last opening), so a hit
+of ``w - 1`` taken 0 to 63 cycles after that is routed and one taken later
+is late. A superlayer above 8 is checked first and
 makes the hit an error whatever its tag. In the first window after the timer
 starts there is no window ``w - 1``, so a hit with that tag is late.
 
@@ -231,6 +241,8 @@ starts there is no window ``w - 1``, so a hit with that tag is late.
    * - ``tag == w + 1``
      - taken and held in the stream's input buffer until window ``w + 1``
        opens (see below)
+   * - ``tag == w + 1`` while the timer is stopped
+     - taken, dropped, ``LATE`` + 1
    * - any other tag, or superlayer above 8
      - taken, dropped, ``ERRORS`` + 1
 
@@ -239,7 +251,11 @@ register, so the tag of a hit cannot stop its own transfer. A hit of the next
 window is therefore taken, waits at the head of its stream's buffer, and is
 routed in the cycle in which its window opens. The stream takes at most one
 more hit behind it, and ``hitk_ready`` is then low until the held hit moves
-on. Hits of one stream are routed in the order they were taken.
+on. Hits of one stream are routed in the order they were taken. When
+``CTRL.run`` is cleared, window ``w + 1`` never opens: a held hit is dropped
+and counted in ``LATE`` in the cycle after the timer stops, and a hit behind
+it is then handled by the table above, so a hit of ``w`` is still routed into
+window ``w``. A hit is never routed into a window of a later run.
 
 Before the timer has started, and while ``CTRL.run`` is 0, both readies are
 low. They are also low while the core reset is asserted, from the cycle in
@@ -268,7 +284,8 @@ A lane votes its hits in the order they were kept. A hit is axial if its
 superlayer is even and takes 16 vote slots, one per curvature bin; a stereo
 hit takes 32, one per curvature bin and branch. A lane starts a hit only if
 its last slot falls before the vote deadline (the hit's window cycle 576 as
-seen by the partition). A hit not started by then is dropped and counted in
+seen by the partition). A hit that no longer fits is dropped when the lane
+comes to it, and the lane goes on with its next hit. A hit not started by then is dropped and counted in
 ``DROPPED_DEADLINE``; a started hit always finishes and counts in ``VOTED``.
 A hit is never voted in part.
 
@@ -327,8 +344,8 @@ it is valid and its score is at least ``THRESHOLD``.
    score in sectors ``s + 3``, ``s + 4`` and ``s + 5`` (modulo 8): a
    candidate ``(c', p')`` matches if ``|c' - (15 - c)| <= 1``,
    ``min(c', 15 - c') < MERGE`` and ``p'`` is within one bin of
-   ``p + 128`` (modulo 256). The best match (score, then sector, then
-   index) is merged as ``M``. Otherwise there is no merge.
+   ``p + 128`` (modulo 256). The best match (highest score, then lowest
+   sector number, then lowest index) is merged as ``M``. Otherwise there is no merge.
 3. Send the track ``T`` (with ``M``) to the output FIFO.
 4. Remove ``T``, ``M`` and every valid candidate within one bin of ``T`` or
    of ``M`` in curvature, global phi (modulo 256) and dip.
@@ -337,9 +354,9 @@ it is valid and its score is at least ``THRESHOLD``.
    some branch ``b`` at the road's curvature, ``w_b`` is not zero, ``v`` is
    within one bin of the road's phi (modulo 256), and the hit is axial or
    ``d_b`` is within one of the road's dip. The sector subtracts from each
-   of its candidates the weights that the newly flagged hits had added to
-   that candidate's cell, clamps the result at zero, and sends all four
-   updated scores back. A sector thus also flags its copies of a
+   of its candidates' scores, as stored, the weights of the newly flagged
+   hits' votes into that candidate's cell, clamps the result at zero, and
+   sends all four updated scores back. A sector thus also flags its copies of a
    neighbor's boundary hits.
 
 The selector starts a window only if the output FIFO (16 tracks) has six
@@ -366,7 +383,10 @@ strobe ends with SLVERR and no change. Unused bits read as zero.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``run``: 1 lets the timer start and hits enter
+     - bit 0 ``run``: 1 lets the timer start and hits enter. A write takes
+       effect before its response; a ``win_start`` after the response sees
+       the new ``run``, and one between the write's transfer and its
+       response may or may not.
    * - 0x004
      - ``STATUS``
      - RO
@@ -447,7 +467,8 @@ strobe ends with SLVERR and no change. Unused bits read as zero.
 
 Counters are 32 bits, wrap, and are cleared by the core reset only.
 ``STATUS`` reads 4 (``clearing``) for about 130 cycles after the core reset
-while the partitions clear their banks, and 1 once they have finished.
+while the partitions clear their banks, and 1 from the cycle in which
+``clearing`` falls (with ``run`` 0).
 
 The block is idle when ``CTRL.run`` is 0, no window is open or in its scan or
 selection, and no partition is clearing its banks. After ``run`` is cleared,
@@ -464,7 +485,7 @@ Access outcomes:
    * - access
      - outcome
    * - read or write of an unmapped or unaligned address
-     - DECERR, no change (DECERR wins over a bad strobe)
+     - DECERR, no change, read data 0 (DECERR wins over a bad strobe)
    * - write to a read-only register, or read of ``TABLE``
      - SLVERR, no change, read data 0
    * - write to ``THRESHOLD``, ``BAND``, ``MERGE`` or ``TABLE`` while not
@@ -492,26 +513,34 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` low
-     - ``hit0_ready``, ``hit1_ready`` and ``trk_valid`` are low from the
-       cycle in which ``rst_n`` falls. All core state is cleared: registers,
-       counters, table, the timer and the output FIFO. Hits and tracks in
-       flight are lost. AXI accesses wait with ``s_axi_awready``,
-       ``s_axi_wready`` and ``s_axi_arready`` low. A write in flight may end
-       with any response.
+     - ``hit0_ready``, ``hit1_ready`` and ``trk_valid`` fall asynchronously,
+       in the cycle in which ``rst_n`` falls. All core state is cleared:
+       registers, counters, table, the timer and the output FIFO. Hits and
+       tracks in flight are lost. ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_arready`` change only after an ``axi_clk`` edge: they are low
+       after the second ``axi_clk`` edge that follows the fall of ``rst_n``,
+       or after the third when the fall is within a setup time of the first.
+       An address or data beat taken at one of those edges waits in the
+       slave and is served after the release. A write in flight may end with
+       any response.
    * - ``rst_n`` released
-     - the synchronizer releases the core two ``clk`` edges later. Every
-       partition then writes zero into both banks (128 cycles); readies stay
-       low until all have finished and until ``run`` is set and a
-       ``win_start`` arrives. An AXI access waiting since the reset is then
-       served from the start, also one that the reset interrupted in the
-       core.
+     - the partitions leave reset five ``clk`` edges later and the top's
+       own logic eight edges later, so that nothing that a partition sent
+       before it was reset reaches the top after the top's release. Every
+       partition then writes zero into both banks (128 cycles); the hit
+       readies stay low until all have finished and until ``run`` is set and
+       a ``win_start`` arrives. The AXI readies rise after the second
+       ``axi_clk`` edge that follows the top's release. An AXI access waiting
+       since the reset is then served from the start, also one that the reset
+       interrupted in the core.
    * - ``axi_rst_n`` low alone
      - every AXI output is low. An access in flight is abandoned and gets
        no response, but a write that had reached the core may still take
        effect. The core keeps its registers and table and goes on finding
        tracks.
    * - ``axi_rst_n`` released
-     - the slave accepts a new access two ``axi_clk`` edges later. That
+     - the readies rise after the second ``axi_clk`` edge, so the first
+       transfer is at the third edge at the earliest. That
        access gets its own response and read data, never those of the
        abandoned access, even when it is issued in the first ``axi_clk``
        cycle after the reset and the core is still serving the abandoned

@@ -82,14 +82,23 @@ edge, so both clocks are timed together as synchronous clocks and every
 crossing between them is a plain timed path with no synchronizer. The
 partitions see only ``clk``.
 
-Both resets are active low and asserted asynchronously. Each passes a reset
-synchronizer at the top. The core reset then reaches the partitions through
-registered stages as a synchronous reset, so every partition flop is a plain
-scan flop (ASAP7 has no scan flop with an asynchronous reset). The hit
-readies and ``trk_valid`` are gated by the synchronizer's output, which falls
-at once with ``rst_n``, so no hit is taken in the cycle in which the reset
-falls. What each reset does alone is listed in :doc:`interface`, section
-Resets.
+Both resets are active low and asserted asynchronously. Each passes reset
+synchronizers at the top. The core reset reaches the partitions from a
+two-flop synchronizer through registered stages as a synchronous reset, so
+every partition flop is a plain scan flop (ASAP7 has no scan flop with an
+asynchronous reset). A partition sees the reset three edges after the top,
+and until then it may still send candidates and status words. The top's own
+logic therefore has a synchronizer of eight flops, which releases it three
+edges after the partitions' release, once their last words have passed the
+candidate and status stages. The hit readies and ``trk_valid`` are gated by a
+synchronizer next to the pins, whose output falls at once with ``rst_n``, so
+no hit is taken in the cycle in which the reset falls. The AXI readies must
+change only after an ``axi_clk`` edge, since ``rst_n`` is not the AXI
+interface's reset. They are gated by the top's core reset through a
+two-flop synchronizer on ``axi_clk`` without a clear, so they fall two or
+three ``axi_clk`` edges after ``rst_n``, and a beat taken in those edges waits
+in the slave until the core is released. What each reset does alone is
+listed in :doc:`interface`, section Resets.
 
 Clock gating
 ~~~~~~~~~~~~
