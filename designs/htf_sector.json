@@ -60,11 +60,11 @@
       "+test=backpressure",
       "+test=deadline",
       "+test=scores_config",
-      "+test=edges",
-      "+test=loopers",
+      "+test=edges,loopers",
       "+test=axi",
       "+test=shapes",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=start_in_clearing,short_reset,held_at_stop,clearing_status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,11 +72,11 @@
       "+test=backpressure",
       "+test=deadline",
       "+test=scores_config",
-      "+test=edges",
-      "+test=loopers",
+      "+test=edges,loopers",
       "+test=axi",
       "+test=shapes",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=start_in_clearing,short_reset,held_at_stop,clearing_status"
     ]
   },
   "spec": "doc/interface.rst",

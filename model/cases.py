@@ -5,9 +5,9 @@ import vote_table as vt
 from vectors import (Case, Segment, default_config, noise_hit, rng_for, track_hits,
                      sector_register, table_address,
                      OP_IDLE, OP_READ_WRITE, OP_VOTED, OP_CORE_RESET, OP_AXI_RESET, OP_WRITE_LOOSE,
-                     OP_RESPONSE_DELAY, OP_READ_LOOSE, OP_WRITE_PAIR,
-                     SLVERR, DECERR, ANY_RESPONSE,
-                     CTRL, STATUS, THRESHOLD, BAND, MERGE, HITS, TRACKS)
+                     OP_RESPONSE_DELAY, OP_READ_LOOSE, OP_WRITE_PAIR, OP_RESET_PULSE, OP_CLEARING_SWEEP,
+                     OP_COUNTERS, SLVERR, DECERR, ANY_RESPONSE,
+                     CTRL, STATUS, THRESHOLD, BAND, MERGE, HITS, TRACKS, counter_block)
 
 STEREO_ROUNDS = {1, 3, 5, 8, 10, 12, 14}
 
@@ -986,5 +986,189 @@ or 30, wait behind the old hits and are voted once these are dropped.
     return case
 
 
+def start_in_clearing():
+    case = Case("start_in_clearing", """
+A win_start during the bank clearing after a core reset, with run already set,
+must be ignored and not counted in SYNC_ERRORS; the next pulse starts the
+timer. A run is cut by a core reset of three cycles, CTRL is written 1 as the
+reset ends and a pulse comes in cycle 40 after the release. Once the banks are
+clear STATUS must read 0 (run set, timer stopped, clearing done). The timer
+starts at the pulse of cycle 552. One hit on each stream, offered before it,
+is taken three cycles after that pulse (the one with the ignored pulse's tag
+as late), and the hits offered on both streams in the next three windows are
+taken and counted. A second core reset, of four cycles, cuts that run while a
+write of 1 to CTRL is issued with it, so the write is served after the
+release, and this time the pulse comes in cycle 120. The table is empty after
+each reset, so only hits and counters are checked there.
+""")
+    rng = rng_for(case.name)
+    config = synthetic_config({(0, 7): ((0, 7, 0),), (2, 7): ((0, 7, 0),)}, band=4, threshold=14)
+    first = Segment(config, first_tag=2, windows=2)
+    for w in range(2):
+        first.add_hits(w, 30, [(0, 70), (2, 70)] + [noise_hit(rng) for _ in range(20)])
+    first.cut = first.opening(1) + 100
+    first.pulses = [p for p in first.pulses if p[0] < first.cut]
+    first.model()
+    case.segments.append(first)
+    case.setup(first)
+    case.start(0)
+    case.op(OP_CORE_RESET, cycle=first.cut, arg=3)
+
+    # The core reset clears the table and the registers, and CTRL is set at
+    # the release, so these runs go with the reset values.
+    empty = hm.Config()
+    for index, (pulse, tag, windows, in_flight) in enumerate(((40, 5, 3, False), (120, 1, 2, True)), start=1):
+        segment = Segment(empty, first_tag=(tag + 1) % 8, start=pulse + 512, windows=windows)
+        segment.clearing_pulses = [(pulse, tag)]
+        # Offered before the timer runs. The ignored pulse's tag is that of
+        # the window before the first, so its hit is late.
+        segment.add(0, 60, tag, 0, 40)
+        segment.add(1, 64, (tag + 1) % 8, 3, 140)
+        for w in range(windows):
+            segment.add_hits(w, 8, [noise_hit(rng) for _ in range(60)], step=3)
+        if index == 1:
+            segment.cut = segment.opening(windows + 2) + 100
+            segment.pulses = [p for p in segment.pulses if p[0] < segment.cut]
+        result = segment.model()
+        assert result.certain and result.counters["SYNC_ERRORS"] == 0
+        assert result.counters["LATE"] == 1 and result.counters["HITS"] == 60 * windows + 1
+        assert [h.take for h in segment.hits[:2]] == [segment.start + 3] * 2
+        case.segments.append(segment)
+        case.start(index)
+        if not in_flight:
+            case.write(CTRL, 1)
+        case.read(STATUS, 0x0, mask=0x7, cycle=300)
+        case.read(CTRL, 1)
+        case.read(STATUS, 0x2, mask=0x7, cycle=segment.opening(0) + 100)
+        case.finish_segment(segment)
+        if index == 1:
+            case.op(OP_WRITE_LOOSE, cycle=segment.cut, addr=CTRL, data=1, bresp=ANY_RESPONSE)
+            case.op(OP_CORE_RESET, cycle=segment.cut, arg=4)
+    case.end()
+    return case
+
+
+# Window cycle and length in clk edges of each pulse. In the bench's count of
+# window cycles the partitions send their candidates in cycles 721 to 725
+# after the scan and 38 cycles later after each broadcast, and each pulse
+# falls in the middle of one of these spells.
+SHORT_RESETS = ((723, 1), (723, 2), (761, 1), (799, 2), (837, 1), (875, 2), (913, 1), (951, 2))
+
+
+def short_reset():
+    case = Case("short_reset", """
+Core reset pulses one or two clock edges long. Each falls and rises a quarter
+period after a rising edge of clk, while the partitions send their candidates
+to the selector: after the scan of a window with six tracks, or after one of
+its broadcasts. The block must then clear its banks and become idle, with
+STATUS 1 when read 300 cycles after the pulse, and take writes of THRESHOLD and
+TABLE. The tracks that leave before the pulse are checked for their form
+only. A core reset of 40 cycles comes before each further pulse.
+""")
+    config = synthetic_config({(0, 7): ((0, 7, 0),), (2, 7): ((0, 7, 0),)}, band=4, threshold=14)
+    rng = rng_for(case.name)
+    for index, (cycle, edges) in enumerate(SHORT_RESETS):
+        segment = Segment(config, first_tag=index % 8, windows=1)
+        pairs = []
+        for sector in range(6):
+            phi = 32 * sector + 10 + sector
+            pairs += [(0, phi), (2, phi)]
+        segment.add_hits(0, 30, pairs + [noise_hit(rng, axial=False) for _ in range(12)])
+        segment.cut = segment.opening(0) + cycle
+        segment.partial = True
+        segment.pulses = segment.pulses[:1]
+        segment.model()
+        uncut = Segment(config, first_tag=index % 8, windows=1)
+        uncut.hits = [hm.Hit(h.stream, h.offer, h.word) for h in segment.hits]
+        assert len(uncut.model().windows[0].tracks) == 6
+        if index:
+            case.op(OP_CORE_RESET, arg=40)
+        case.segments.append(segment)
+        case.setup(segment)
+        case.start(index)
+        case.op(OP_RESET_PULSE, cycle=segment.cut, arg=edges)
+        case.read(STATUS, 0x1, mask=0x7, cycle=segment.cut + 300)
+        case.write(THRESHOLD, 9)
+        case.read(THRESHOLD, 9)
+        case.write(table_address(4, 7), vt.pack(((0, 7, 0), (0, 0, 0))))
+    case.end()
+    return case
+
+
+def held_at_stop():
+    case = Case("held_at_stop", """
+Run cleared while hits of the next window are held in the input buffers.
+Window 0 has one track (curvature 7, two hits of weight 7, THRESHOLD 7, BAND 0,
+MERGE 0). In its cycle 400 stream 0 takes a hit of the next window with a hit
+of window 0 behind it, and stream 1 takes a hit of the next window alone. CTRL
+is written 0 in cycle 440, so the next window never opens. Both held hits must
+be dropped and counted in LATE by the time STATUS reads idle; the hit behind
+may go into window 0 or be dropped as late, and carries no weight. Run is then
+set again and the first pulse carries the held hits' tag, but no held hit may
+enter the new run: its windows must give exactly their own tracks, and HITS
+must not count the held hits.
+""")
+    config = synthetic_config({(0, 7): ((0, 7, 0),)}, band=0, threshold=7)
+    config.merge = 0
+    first_tag = 3
+    start = 16
+    windows = 3
+    # The counter check at idle takes about 650 cycles, so run is set again
+    # only in cycle 2000.
+    restart = 2000
+    second_start = 2200
+
+    def build(with_new_run):
+        s = Segment(config, first_tag=first_tag, start=start, windows=windows if with_new_run else 1)
+        s.add_hits(0, 30, [(0, 70), (0, 70)], stream=1)
+        s.add(0, s.opening(0) + 400, s.tag(1), 0, 200)
+        s.add(0, s.opening(0) + 401, s.tag(0), 2, 130)
+        s.add(1, s.opening(0) + 405, s.tag(1), 0, 20)
+        s.stop = s.opening(0) + 480
+        s.pulses = [(s.opening(0), s.tag(0))]
+        if with_new_run:
+            s.restart = restart + 100
+            s.pulses += [(second_start + 512 * w, (first_tag + 1 + w) % 8) for w in range(windows)]
+            for w, phi in ((1, 150), (2, 100)):
+                for i in range(3):
+                    s.add(i % 2, second_start + 512 * (w - 1) + 30 + i, (first_tag + w) % 8, 0, phi)
+        return s
+
+    before = build(False)
+    before.model()
+    segment = build(True)
+    result = segment.model()
+    assert result.certain and result.counters["LATE"] == 2 and result.spread["LATE"] == 1
+    assert result.timer.epochs[1].start == second_start and result.timer.number(1) == first_tag + 1
+    assert [track_list(w) for w in result.windows] == [[(2, 70, 7, 0, 14)], [(4, 150, 7, 0, 21)],
+                                                       [(3, 100, 7, 0, 21)]], [track_list(w) for w in result.windows]
+    case.segments.append(segment)
+    case.setup(segment)
+    case.start(0)
+    case.write(CTRL, 0, cycle=segment.opening(0) + 440)
+    case.op(OP_IDLE)
+    case.op(OP_COUNTERS, arg=len(case.counts))
+    case.counts.append(counter_block(before.result))
+    case.write(CTRL, 1, cycle=restart)
+    case.finish_segment(segment)
+    case.end()
+    return case
+
+
+def clearing_status():
+    case = Case("clearing_status", """
+STATUS around the end of the bank clearing, with run 0. Core resets are
+repeated, and STATUS is read back to back after each, until a read address has
+been taken in every clk cycle from 105 to 165 after the release of rst_n. Every
+read must give 4 (clearing) or 1 (idle), and after each reset no 4 may follow a
+1. The bench moves the first read of each round and the phase of the release
+against axi_clk by itself.
+""")
+    case.op(OP_CLEARING_SWEEP, data=105, rdata=165)
+    case.end()
+    return case
+
+
 ALL = [workload, reset_core, reset_axi, window_events, backpressure, deadline,
-       scores_config, edges, loopers, axi, shapes, lanes]
+       scores_config, edges, loopers, axi, shapes, lanes,
+       start_in_clearing, short_reset, held_at_stop, clearing_status]

@@ -18,6 +18,7 @@ TRACKS_PER_WINDOW = 6
 
 # hit outcomes at the top
 ROUTED, LATE, ERROR, NOT_TAKEN = "routed", "late", "error", "not taken"
+ROUTED_OR_LATE = "routed or late"       # the interface allows either
 
 # vote outcomes in a sector
 VOTED, DROPPED_DEADLINE, UNCERTAIN = "voted", "deadline", "uncertain"
@@ -166,6 +167,11 @@ class Timer:
     def first_of_run(self, index):
         return index == self.epoch_of(index).first_index
 
+    def opens_in_run(self, index, cycle):
+        """Whether window index opens in the run that is on in this cycle."""
+        epoch = [e for e in self.epochs if e.start <= cycle][-1]
+        return epoch.count is None or index < epoch.first_index + epoch.count
+
     def last_opened(self, cycle):
         epoch = [e for e in self.epochs if e.start <= cycle][-1]
         index = (cycle - epoch.start) // WINDOW_CYCLES
@@ -209,21 +215,24 @@ def take_hits(scenario, timer):
     at the head until its window opens; the buffer takes one more hit only in
     the cycle after the held hit arrived, and the stream's ready is low from
     then until the cycle after the held hit (or that follower) leaves.
+
+    If run is cleared before the held hit's window opens, the held hit is
+    dropped as late. A follower of the window still in its intake may then be
+    routed into that window or dropped as late.
     """
     def allowed(cycle):
         return scenario.cut is None or cycle <= scenario.cut
 
     for stream in (0, 1):
         queue = [h for h in scenario.hits if h.stream == stream]
-        free = timer.start + 1
+        # The readies rise three cycles after the pulse that starts the timer.
+        free = timer.start + 3
         position = 0
         while position < len(queue):
             hit = queue[position]
             take = timer.ready_from(max(hit.offer, free))
             if take is None or not allowed(take):
                 break
-            epoch = [e for e in timer.epochs if e.start <= take][-1]
-            assert take > epoch.start + 2, "hit offered before the timer runs"
             hit.take = take
             position += 1
             enter = take
@@ -231,6 +240,21 @@ def take_hits(scenario, timer):
                 cycle = enter
                 outcome, window = classify(hit, timer, cycle)
                 held = outcome == HOLD
+                if held and not timer.opens_in_run(window, cycle):
+                    hit.route, hit.outcome, hit.window = timer.stop, LATE, -1
+                    follower = queue[position] if position < len(queue) else None
+                    if follower is not None and follower.offer <= enter + 1 and allowed(enter + 1):
+                        assert timer.ready_from(enter + 1) == enter + 1, "follower taken after the stop"
+                        follower.take = enter + 1
+                        position += 1
+                        outcome, window = classify(follower, timer, enter + 1)
+                        if outcome == ROUTED:
+                            outcome = ROUTED_OR_LATE
+                        elif outcome == HOLD:
+                            outcome, window = LATE, -1
+                        follower.route, follower.outcome, follower.window = timer.stop, outcome, window
+                    free = enter + 2
+                    break
                 if held:
                     cycle = timer.opening(window)
                     outcome, window = classify(hit, timer, cycle)
@@ -248,13 +272,15 @@ def take_hits(scenario, timer):
                 position += 1
                 hit, enter = follower, cycle + 1
 
-    counts = {"hits": 0, "late": 0, "errors": 0}
+    counts = {"hits": 0, "late": 0, "errors": 0, "either": 0}
     taken = sorted((h for h in scenario.hits if h.take >= 0), key=lambda h: (h.route, h.stream))
     for hit in taken:
         if hit.outcome == ROUTED:
             counts["hits"] += 1
         elif hit.outcome == LATE:
             counts["late"] += 1
+        elif hit.outcome == ROUTED_OR_LATE:
+            counts["either"] += 1
         else:
             counts["errors"] += 1
     return taken, counts
@@ -481,6 +507,8 @@ class Result:
     sector_counts: list            # per sector: kept, full, voted, deadline (certain parts)
     uncertain_hits: list           # per sector: hits whose vote outcome is open
     timer: Timer = None
+    spread: dict = field(default_factory=dict)     # counter: how far it may lie above its value
+    sector_spread: list = field(default_factory=lambda: [0] * SECTORS)   # hits that may reach a sector
 
 
 def ready_level(ready, cycle):
@@ -525,6 +553,15 @@ def run(scenario, timing=LaneTiming(), windows=None):
     routed = [h for h in taken if h.outcome == ROUTED]
     if windows is None:
         windows = max((h.window for h in routed), default=-1) + 1
+
+    # A hit that may be routed or dropped is left out of the vote, so it must
+    # carry no weight; it only widens the counters that it may reach.
+    sector_spread = [0] * SECTORS
+    for hit in (h for h in taken if h.outcome == ROUTED_OR_LATE):
+        assert not any(w for c in range(16) for _, w, _ in branches(config, hit.superlayer, c)), \
+            "a hit whose routing is open must not vote"
+        for s in route(hit, config.band):
+            sector_spread[s] += 1
 
     sector_hits = [[] for _ in range(SECTORS)]        # (hit, index in window), keep order
     kept_count = [dict() for _ in range(SECTORS)]
@@ -601,4 +638,6 @@ def run(scenario, timing=LaneTiming(), windows=None):
         "TRACKS": tracks_sent,
     }
     certain = all(u == 0 for u in uncertain_hits)
-    return Result(results, taken, counters, certain, sector_counts, uncertain_hits, timer)
+    spread = {"HITS": counts["either"], "LATE": counts["either"]}
+    return Result(results, taken, counters, certain, sector_counts, uncertain_hits, timer, spread,
+                  sector_spread)

@@ -174,6 +174,30 @@ def test_held_hit_without_follower():
     assert third.take == s.opening(2) + 3
 
 
+def test_held_hit_is_late_when_run_stops():
+    s = Segment(hm.Config(), first_tag=0, windows=1)
+    s.add(0, s.opening(0) + 400, s.tag(1), 0, 40)
+    s.add(0, s.opening(0) + 401, s.tag(0), 2, 41)      # behind it: routed or late
+    s.add(1, s.opening(0) + 405, s.tag(1), 0, 42)
+    s.stop = s.opening(0) + 480
+    s.pulses = s.pulses[:1]
+    result = s.model()
+    assert [h.outcome for h in s.hits] == [hm.LATE, hm.ROUTED_OR_LATE, hm.LATE]
+    assert [h.take for h in s.hits] == [s.opening(0) + 400, s.opening(0) + 401, s.opening(0) + 405]
+    assert result.counters["LATE"] == 2 and result.counters["HITS"] == 0
+    assert result.spread == {"HITS": 1, "LATE": 1} and result.sector_spread == [0, 1, 0, 0, 0, 0, 0, 0]
+
+
+def test_hits_offered_before_the_timer_wait_for_it():
+    s = Segment(hm.Config(), first_tag=2, start=300, windows=1)
+    s.add(0, 100, 1, 0, 40)
+    s.add(1, 120, 2, 0, 41)
+    s.add(1, 130, 2, 0, 42)
+    s.model()
+    assert [h.take for h in s.hits] == [303, 303, 304]
+    assert [h.outcome for h in s.hits] == [hm.LATE, hm.ROUTED, hm.ROUTED]
+
+
 def test_invalid_superlayer_is_checked_before_the_tag():
     config = default_config()
     s = Segment(config, first_tag=3, windows=3)

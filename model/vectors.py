@@ -10,6 +10,7 @@ import vote_table as vt
 OP_END, OP_WRITE, OP_READ, OP_READ_WRITE, OP_IDLE, OP_START = 0, 1, 2, 3, 4, 5
 OP_WAIT, OP_COUNTERS, OP_VOTED, OP_CORE_RESET, OP_AXI_RESET, OP_WRITE_LOOSE = 6, 7, 8, 9, 10, 11
 OP_RESPONSE_DELAY, OP_READ_LOOSE, OP_WRITE_PAIR = 12, 13, 14
+OP_RESET_PULSE, OP_CLEARING_SWEEP = 15, 16
 
 OKAY, SLVERR, DECERR = 0, 2, 3
 ANY_RESPONSE = 1        # encodes "do not check" in the response fields (EXOKAY is never used)
@@ -45,6 +46,8 @@ class Segment:
         self.pulses = [(start + 512 * w, (first_tag + w) % 8) for w in range(windows + 3)]
         self.hits = []
         self.ready = [(0, 1)]
+        self.clearing_pulses = []       # sent while the banks are cleared, which the block ignores
+        self.partial = False            # tracks of the window that the reset cuts may have left
         self.cut = None
         self.stop = None
         self.restart = None
@@ -181,11 +184,13 @@ class Case:
                     take = hit.take if hit.take >= 0 else NEVER
                     hits[stream].append(f"{index:02x}{take:08x}{hit.offer:08x}{hit.word:08x}")
             limit = segment.cut if segment.cut is not None else 1 << 30
-            for cycle, tag in segment.pulses:
+            for cycle, tag in sorted(segment.pulses + segment.clearing_pulses):
                 pulses.append(f"{index:02x}{cycle:08x}{tag:02x}")
             for cycle, level in segment.ready:
                 ready.append(f"{index:02x}{cycle:08x}{level:02x}")
             for window in result.windows:
+                if segment.partial and not window.complete and window.opening < limit:
+                    skip.append(f"{window.number:02x}")
                 if not window.complete or window.opening >= limit:
                     continue
                 if not window.certain:
@@ -229,14 +234,15 @@ def counter_block(result):
         if name == "TRACKS" and not exact:
             line(MODE_RECEIVED, 0)
         else:
-            line(MODE_RANGE, value)
+            line(MODE_RANGE, value, value + result.spread.get(name, 0))
     for s in range(8):
         kept, full, voted, deadline = result.sector_counts[s]
         open_hits = result.uncertain_hits[s]
-        line(MODE_RANGE, kept)
+        either = result.sector_spread[s]
+        line(MODE_RANGE, kept, kept + either)
         line(MODE_RANGE, full)
-        line(MODE_RANGE, voted, voted + open_hits)
-        line(MODE_RANGE, deadline, deadline + open_hits)
+        line(MODE_RANGE, voted, voted + open_hits + either)
+        line(MODE_RANGE, deadline, deadline + open_hits + either)
     return lines
 
 

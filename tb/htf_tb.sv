@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// Top-level testbench; +test=NAME runs the vectors in tests/cases/NAME/
+// Top-level testbench; +test=NAME runs the vectors in tests/cases/NAME/, and
+// +test=NAME,NAME,.. runs several cases one after the other
 module htf_tb;
 
   localparam int MAX_HITS   = 8192;
@@ -10,11 +11,13 @@ module htf_tb;
   localparam int NEVER      = 32'hFFFF_FFFF;
   localparam int WATCHDOG   = 60000;
   localparam int AXI_WAIT   = 6000;
+  localparam int SWEEP_RESETS = 40;
 
   localparam int OP_END = 0, OP_WRITE = 1, OP_READ = 2, OP_READ_WRITE = 3, OP_IDLE = 4;
   localparam int OP_START = 5, OP_WAIT = 6, OP_COUNTERS = 7, OP_VOTED = 8;
   localparam int OP_CORE_RESET = 9, OP_AXI_RESET = 10, OP_WRITE_LOOSE = 11;
   localparam int OP_RESPONSE_DELAY = 12, OP_READ_LOOSE = 13, OP_WRITE_PAIR = 14;
+  localparam int OP_RESET_PULSE = 15, OP_CLEARING_SWEEP = 16;
   localparam int MODE_RANGE = 0, MODE_SKIP = 1, MODE_RECEIVED = 2;
   localparam logic [1:0] ANY_RESPONSE = 2'b01;
 
@@ -67,6 +70,7 @@ module htf_tb;
   );
 
   // vectors
+  string       tests [$];
   string       test = "";
   logic [31:0]  sizes      [0:7];
   logic [103:0] hits0      [0:MAX_HITS-1];
@@ -80,9 +84,11 @@ module htf_tb;
 
   // run state
   int unsigned cycle = 0;
+  int unsigned case_start = 0;
   int          segment = -1;
   int unsigned segment_base [0:7];
   int          errors = 0;
+  int          errors_before = 0;
   int          tracks_seen = 0;
   int          tracks_segment = 0;
   int          tracks_expected = 0;
@@ -94,6 +100,14 @@ module htf_tb;
   logic [7:0]  threshold_now = 8'd16;
   int          fewest_voted = -1;
   logic [31:0] voted_before [0:7];
+  int unsigned read_taken_cycle = 0;
+
+  // driver positions in the vectors, set back for every case
+  int          stream_next [0:1];
+  bit          stream_offered [0:1];
+  int          pulse_next = 0;
+  int          ready_next = 0;
+  bit          ready_level = 1'b1;
 
   function automatic int unsigned now();
     return (segment < 0) ? 0 : cycle - segment_base[segment];
@@ -121,12 +135,12 @@ module htf_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  initial begin
-    repeat (WATCHDOG) @(posedge clk);
-    $display("watchdog: run did not finish within %0d cycles", WATCHDOG);
-    $display("BENCH FAIL");
-    $finish;
-  end
+  always @(posedge clk)
+    if (cycle - case_start > WATCHDOG) begin
+      $display("watchdog: case %s did not finish within %0d cycles", test, WATCHDOG);
+      $display("BENCH FAIL");
+      $finish;
+    end
 
   // vector loading
   function automatic string path(input string name);
@@ -152,57 +166,57 @@ module htf_tb;
 
   // hit streams: entry {segment, take cycle, offer cycle, word}
   task automatic drive_stream(input int stream);
-    int index = 0;
-    int total = (stream == 0) ? sizes[0] : sizes[1];
     logic [103:0] entry;
-    bit offered = 1'b0;
+    int total;
     bit taken;
     forever begin
       @(posedge clk);
+      total = (stream == 0) ? sizes[0] : sizes[1];
       taken = (stream == 0) ? (hit0_valid && hit0_ready) : (hit1_valid && hit1_ready);
-      entry = (stream == 0) ? hits0[index] : hits1[index];
-      if (offered && taken) begin
+      entry = (stream == 0) ? hits0[stream_next[stream]] : hits1[stream_next[stream]];
+      if (stream_offered[stream] && taken) begin
         if (!rst_n)
           fail($sformatf("stream %0d: hit taken during core reset", stream));
         else if (entry[95:64] == NEVER)
-          fail($sformatf("stream %0d: hit %0d taken, expected never", stream, index));
+          fail($sformatf("stream %0d: hit %0d taken, expected never", stream, stream_next[stream]));
         else if (now() != entry[95:64])
           fail($sformatf("stream %0d: hit %0d (%08h) taken in cycle %0d, expected %0d",
-                         stream, index, entry[31:0], now(), entry[95:64]));
-        index++;
-        offered = 1'b0;
+                         stream, stream_next[stream], entry[31:0], now(), entry[95:64]));
+        stream_next[stream]++;
+        stream_offered[stream] = 1'b0;
       end
-      while (index < total && int'(stream == 0 ? hits0[index][103:96] : hits1[index][103:96]) < segment) begin
-        index++;
-        offered = 1'b0;
+      while (stream_next[stream] < total
+             && int'(stream == 0 ? hits0[stream_next[stream]][103:96] : hits1[stream_next[stream]][103:96]) < segment) begin
+        stream_next[stream]++;
+        stream_offered[stream] = 1'b0;
       end
-      entry = (stream == 0) ? hits0[index] : hits1[index];
-      if (index < total && int'(entry[103:96]) == segment && now() + 1 >= entry[63:32])
-        offered = 1'b1;
+      entry = (stream == 0) ? hits0[stream_next[stream]] : hits1[stream_next[stream]];
+      if (stream_next[stream] < total && int'(entry[103:96]) == segment && now() + 1 >= entry[63:32])
+        stream_offered[stream] = 1'b1;
       @(negedge clk);
       if (stream == 0) begin
-        hit0_valid = offered;
-        if (offered) hit0_data = entry[31:0];
+        hit0_valid = stream_offered[0];
+        if (stream_offered[0]) hit0_data = entry[31:0];
       end else begin
-        hit1_valid = offered;
-        if (offered) hit1_data = entry[31:0];
+        hit1_valid = stream_offered[1];
+        if (stream_offered[1]) hit1_data = entry[31:0];
       end
     end
   endtask
 
   // win_start pulses and trk_ready plan: entry {segment, cycle, value}
   task automatic drive_pulses();
-    int index = 0;
     bit pulse;
     logic [2:0] tag;
     forever begin
       @(posedge clk);
       pulse = 1'b0;
-      while (index < sizes[2] && int'(pulses[index][47:40]) < segment) index++;
-      if (index < sizes[2] && int'(pulses[index][47:40]) == segment && now() + 1 == pulses[index][39:8]) begin
+      while (pulse_next < sizes[2] && int'(pulses[pulse_next][47:40]) < segment) pulse_next++;
+      if (pulse_next < sizes[2] && int'(pulses[pulse_next][47:40]) == segment
+          && now() + 1 == pulses[pulse_next][39:8]) begin
         pulse = 1'b1;
-        tag = pulses[index][2:0];
-        index++;
+        tag = pulses[pulse_next][2:0];
+        pulse_next++;
       end
       @(negedge clk);
       win_start = pulse;
@@ -211,18 +225,16 @@ module htf_tb;
   endtask
 
   task automatic drive_ready();
-    int index = 0;
-    bit level = 1'b1;
     forever begin
       @(posedge clk);
-      while (index < sizes[3] && int'(ready_plan[index][47:40]) < segment) index++;
-      while (index < sizes[3] && int'(ready_plan[index][47:40]) == segment
-             && now() + 1 >= ready_plan[index][39:8]) begin
-        level = ready_plan[index][0];
-        index++;
+      while (ready_next < sizes[3] && int'(ready_plan[ready_next][47:40]) < segment) ready_next++;
+      while (ready_next < sizes[3] && int'(ready_plan[ready_next][47:40]) == segment
+             && now() + 1 >= ready_plan[ready_next][39:8]) begin
+        ready_level = ready_plan[ready_next][0];
+        ready_next++;
       end
       @(negedge clk);
-      trk_ready = level;
+      trk_ready = ready_level;
     end
   endtask
 
@@ -506,6 +518,7 @@ module htf_tb;
     do begin
       @(posedge axi_clk);
       taken = s_axi_arready;
+      if (taken) read_taken_cycle = cycle;
       axi_settle();
       if (!axi_rst_n) begin
         s_axi_arvalid = 1'b0;
@@ -686,21 +699,91 @@ module htf_tb;
     axi_rst_n = 1'b1;
   endtask
 
+  // The pulse falls and rises a quarter period after a rising edge of clk,
+  // away from both edges, and is low across exactly that many rising edges.
+  task automatic reset_pulse(input int edges);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
   task automatic wait_cycle(input int unsigned target);
     while (now() < target) @(posedge clk);
   endtask
 
-  task automatic finish_run();
+  // STATUS sweep after core resets
+  // Every read must give 4 or 1, and no 4 may follow a 1 after the same reset.
+  // The reset is repeated until read addresses have been taken in every clk
+  // cycle from first to last after the release. Each round aims its first
+  // read at the earliest cycle still missing, and a round that misses its aim
+  // changes the reset's length, which moves axi_clk's phase against the release.
+  task automatic clearing_sweep(input int first, input int last);
+    bit covered [0:1023];
+    int target, step, missing = 0, rounds = 0, reads = 0, flip = 0;
+    int last_clearing = -1, first_idle = -1, idle_at;
+    int unsigned released;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit ok;
+    if (first < 1 || last > 1023 || last < first) begin
+      fail($sformatf("clearing sweep: cycles %0d to %0d out of range", first, last));
+      return;
+    end
+    foreach (covered[i]) covered[i] = i < first || i > last;
+    while (rounds < SWEEP_RESETS) begin
+      target = first;
+      while (target <= last && covered[target]) target++;
+      if (target > last) break;
+      rounds++;
+      @(posedge axi_clk);
+      core_reset(2 + (target + flip) % 2);
+      threshold_now = 8'd16;
+      released = cycle;
+      while (cycle - released + 1 < target - 1) @(posedge clk);
+      idle_at = -1;
+      step = 0;
+      do begin
+        axi_read(12'h004, data, resp, ok);
+        if (!ok) return;
+        if (step == 0 && read_taken_cycle - released + 1 != target) flip++;
+        step = read_taken_cycle - released + 1;
+        reads++;
+        if (step <= last) covered[step] = 1'b1;
+        check_response("STATUS read in the sweep", 12'h004, resp, 2'b00);
+        if (data == 32'h4) begin
+          if (idle_at >= 0)
+            fail($sformatf("STATUS 4 in cycle %0d after the release, after 1 in cycle %0d", step, idle_at));
+          if (step > last_clearing) last_clearing = step;
+        end else if (data == 32'h1) begin
+          if (idle_at < 0) idle_at = step;
+          if (first_idle < 0 || step < first_idle) first_idle = step;
+        end else begin
+          fail($sformatf("STATUS %08h in cycle %0d after the release, expected 4 or 1", data, step));
+        end
+      end while (step < last);
+    end
+    for (int i = first; i <= last; i++)
+      if (!covered[i]) begin
+        if (missing < 8) fail($sformatf("clearing sweep: no STATUS read taken in cycle %0d", i));
+        missing++;
+      end
+    if (last_clearing < 0) fail("clearing sweep: STATUS never read 4");
+    if (first_idle < 0) fail("clearing sweep: STATUS never read 1");
+    $display("clearing sweep: %0d resets, %0d reads, STATUS 4 up to cycle %0d, 1 from cycle %0d",
+             rounds, reads, last_clearing, first_idle);
+  endtask
+
+  task automatic finish_case();
     repeat (20) @(posedge clk);
     if (tracks_checked != tracks_expected)
       fail($sformatf("%0d tracks received of %0d expected", tracks_checked, tracks_expected));
     if (open_writes.size() + open_reads.size() > 0)
       fail($sformatf("%0d writes and %0d reads without a response", open_writes.size(), open_reads.size()));
     if (fewest_voted >= 0) $display("FIGURE sector_hits_per_window %0d", fewest_voted);
-    $display("%0d tracks, %0d checked, %0d mismatches", tracks_seen, tracks_checked, errors);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    $display("%s: %0d tracks, %0d checked, %0d mismatches, %0d cycles", test, tracks_seen, tracks_checked,
+             errors - errors_before, cycle - case_start);
   endtask
 
   task automatic run_script();
@@ -724,10 +807,10 @@ module htf_tb;
       wdata = op[95:64];
       rdata = op[63:32];
       rmask = op[31:0];
-      if (kind != OP_START && kind != OP_IDLE) wait_cycle(when);
+      if (kind != OP_START && kind != OP_IDLE && kind != OP_RESET_PULSE) wait_cycle(when);
       case (kind)
         OP_END: begin
-          finish_run();
+          finish_case();
           return;
         end
         OP_WRITE: checked_write(addr, wdata, strb, 8'(arg), bresp);
@@ -762,25 +845,71 @@ module htf_tb;
         join_none
         OP_RESPONSE_DELAY: response_delay = arg;
         OP_WRITE_PAIR: axi_write_pair(addr, wdata, addr2, rdata);
+        // A pulse started late would fall in another window cycle.
+        OP_RESET_PULSE: begin
+          if (now() >= when) fail($sformatf("reset pulse for cycle %0d started in cycle %0d", when, now()));
+          wait_cycle(when);
+          reset_pulse(arg);
+          threshold_now = 8'd16;
+        end
+        OP_CLEARING_SWEEP: clearing_sweep(int'(wdata), int'(rdata));
         default: fail($sformatf("unknown script operation %0d", kind));
       endcase
     end
     fail("script ended without OP_END");
-    finish_run();
+    finish_case();
+  endtask
+
+  // Every case starts as the first does, with both resets held for eight
+  // cycles and the bench's own state cleared.
+  task automatic start_case(input bit first);
+    if (!first) @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    segment = -1;
+    stream_next = '{0, 0};
+    stream_offered = '{1'b0, 1'b0};
+    pulse_next = 0;
+    ready_next = 0;
+    ready_level = 1'b1;
+    tracks_seen = 0;
+    tracks_segment = 0;
+    tracks_checked = 0;
+    last_window = '0;
+    last_index = -1;
+    loose_busy = 1'b0;
+    response_delay = 0;
+    threshold_now = 8'd16;
+    fewest_voted = -1;
+    errors_before = errors;
+    case_start = cycle;
+    foreach (sizes[i]) sizes[i] = '0;
+    load_vectors();
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    if (first) $asserton(0, dut);
+    repeat (4) @(posedge clk);
   endtask
 
   initial begin
-    if (!$value$plusargs("test=%s", test)) begin
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list)) begin
       $display("no +test=NAME given");
       $display("BENCH FAIL");
       $finish;
     end
-    load_vectors();
-    if (sizes[7] == 0) begin
-      $display("no script for test %s", test);
-      $display("BENCH FAIL");
-      $finish;
-    end
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
     // The design's assertions wait for the first reset. Gate-level runs
     // start every flop at random, and the partitions take the core reset
     // through registered stages, so their state means nothing before it.
@@ -792,13 +921,17 @@ module htf_tb;
       drive_ready();
       monitor();
     join_none
-    repeat (8) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    $asserton(0, dut);
-    repeat (4) @(posedge clk);
-    run_script();
+    foreach (tests[i]) begin
+      test = tests[i];
+      if (tests.size() > 1) $display("case %s", test);
+      start_case(i == 0);
+      if (sizes[7] == 0) fail($sformatf("no script for test %s", test));
+      else run_script();
+    end
+    if (tests.size() == 0) fail("no test named in +test");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
   end
 
 endmodule
