@@ -64,7 +64,7 @@
       "+test=axi",
       "+test=shapes",
       "+test=lanes",
-      "+test=start_in_clearing,short_reset,held_at_stop,clearing_status"
+      "+test=start_in_clearing,short_reset,held_at_stop,clearing_status,reset_beats"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,7 +76,7 @@
       "+test=axi",
       "+test=shapes",
       "+test=lanes",
-      "+test=start_in_clearing,short_reset,held_at_stop,clearing_status"
+      "+test=start_in_clearing,short_reset,held_at_stop,clearing_status,reset_beats"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,6 +6,7 @@ from vectors import (Case, Segment, default_config, noise_hit, rng_for, track_hi
                      sector_register, table_address,
                      OP_IDLE, OP_READ_WRITE, OP_VOTED, OP_CORE_RESET, OP_AXI_RESET, OP_WRITE_LOOSE,
                      OP_RESPONSE_DELAY, OP_READ_LOOSE, OP_WRITE_PAIR, OP_RESET_PULSE, OP_CLEARING_SWEEP,
+                     OP_AIM_WRITE, OP_AIM_READ, OP_BEAT_RESET,
                      OP_COUNTERS, SLVERR, DECERR, ANY_RESPONSE,
                      CTRL, STATUS, THRESHOLD, BAND, MERGE, HITS, TRACKS, counter_block)
 
@@ -1155,6 +1156,84 @@ must not count the held hits.
     return case
 
 
+# Core resets of reset_beats, each with a write of 1 to CTRL and a read, either
+# of which may be left out. A write gives the axi_clk edges after the fall of
+# rst_n at which its address and data beats are taken, and a read its
+# register, the edge of its address beat and the value that it returns. Each
+# reset falls in the high or the low phase of axi_clk and lasts that many clk
+# edges.
+BEAT_RESETS = (
+    dict(write=(1, 1), high_phase=False, length=40),
+    dict(read=(THRESHOLD, 1, 16), high_phase=True, length=40),
+    dict(write=(2, 2), high_phase=True, length=3),
+    dict(read=(STATUS, 2, 0x4), high_phase=False, length=40),
+    dict(write=(1, 2), read=(HITS, 1, 0), high_phase=False, length=2),
+)
+
+# The bench drops rst_n up to two and a half cycles after the operation's
+# cycle, to reach the wanted phase of axi_clk, so no hit is offered in the two
+# cycles after it. A hit offered later is never taken.
+BEAT_GAP = (1, 3)
+
+
+def reset_beats():
+    case = Case("reset_beats", """
+AXI beats taken while the core reset is on its way to the AXI readies. Five
+core resets each cut a run while hits are taken and the tracks of window 0
+leave. Each reset carries accesses whose beats are aimed at the first or
+second axi_clk edge after rst_n falls, where the readies may still be high,
+and the bench fails if a beat is taken at any other edge. Writes of 1 to CTRL
+take both beats at the first edge, both at the second (after a reset of three
+clk edges, so that rst_n is high again), and the address at the first and the
+data at the second. Reads take their address at the first edge (THRESHOLD,
+which held 14) and at the second (STATUS). In the last reset a read of HITS
+also takes its address at the first edge and waits behind the write, still in
+the slave's input stage when the readies fall. Every
+access must get exactly one response, OKAY and after the release of the top's
+logic. CTRL then reads 1, and the reads return the values after the reset:
+THRESHOLD 16, STATUS 4 (clearing) and HITS 0.
+""")
+    rng = rng_for(case.name)
+    config = synthetic_config({(0, 7): ((0, 7, 0),), (2, 7): ((0, 7, 0),)}, band=4, threshold=14)
+    for index, plan in enumerate(BEAT_RESETS):
+        segment = Segment(config, first_tag=(3 * index) % 8, windows=2)
+        pairs = []
+        for sector in range(6):
+            phi = 32 * sector + 10 + sector
+            pairs += [(0, phi), (2, phi)]
+        segment.add_hits(0, 30, pairs + [noise_hit(rng, axial=False) for _ in range(20)])
+        # The five falls spread over one iteration of the selector.
+        segment.cut = segment.opening(0) + 780 + 8 * index
+        gap = range(segment.cut + BEAT_GAP[0], segment.cut + BEAT_GAP[1])
+        cycles = [c for c in range(8, 420, 3) if segment.opening(1) + c not in gap]
+        for i, cycle in enumerate(cycles):
+            segment.add(i % 2, segment.opening(1) + cycle, segment.tag(1), *noise_hit(rng, axial=False))
+        segment.partial = True
+        segment.pulses = [p for p in segment.pulses if p[0] < segment.cut]
+        result = segment.model()
+        assert any(h.take < 0 and h.offer > segment.cut for h in segment.hits)
+        assert result.counters["HITS"] > 0
+        uncut = Segment(config, first_tag=segment.first_tag, windows=1)
+        uncut.hits = [hm.Hit(h.stream, h.offer, h.word) for h in segment.hits
+                      if h.offer < segment.opening(1)]
+        assert len(uncut.model().windows[0].tracks) == 6
+        case.segments.append(segment)
+        case.setup(segment)
+        case.start(index)
+        if "write" in plan:
+            address_edge, data_edge = plan["write"]
+            case.op(OP_AIM_WRITE, arg=address_edge | (data_edge << 4), addr=CTRL, data=1)
+        if "read" in plan:
+            register, address_edge, value = plan["read"]
+            case.op(OP_AIM_READ, arg=address_edge, addr=register, rdata=value, rmask=0xFFFFFFFF)
+        case.op(OP_BEAT_RESET, cycle=segment.cut, arg=plan["length"], data=int(plan["high_phase"]))
+        if "write" in plan:
+            case.read(CTRL, 1)
+            case.write(CTRL, 0)
+    case.end()
+    return case
+
+
 def clearing_status():
     case = Case("clearing_status", """
 STATUS around the end of the bank clearing, with run 0. Core resets are
@@ -1171,4 +1250,4 @@ against axi_clk by itself.
 
 ALL = [workload, reset_core, reset_axi, window_events, backpressure, deadline,
        scores_config, edges, loopers, axi, shapes, lanes,
-       start_in_clearing, short_reset, held_at_stop, clearing_status]
+       start_in_clearing, short_reset, held_at_stop, clearing_status, reset_beats]

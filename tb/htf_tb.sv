@@ -18,6 +18,7 @@ module htf_tb;
   localparam int OP_CORE_RESET = 9, OP_AXI_RESET = 10, OP_WRITE_LOOSE = 11;
   localparam int OP_RESPONSE_DELAY = 12, OP_READ_LOOSE = 13, OP_WRITE_PAIR = 14;
   localparam int OP_RESET_PULSE = 15, OP_CLEARING_SWEEP = 16;
+  localparam int OP_AIM_WRITE = 17, OP_AIM_READ = 18, OP_BEAT_RESET = 19;
   localparam int MODE_RANGE = 0, MODE_SKIP = 1, MODE_RECEIVED = 2;
   localparam logic [1:0] ANY_RESPONSE = 2'b01;
 
@@ -709,6 +710,109 @@ module htf_tb;
     rst_n = 1'b1;
   endtask
 
+  // accesses across the fall of rst_n
+  // OP_AIM_WRITE and OP_AIM_READ hold an access back until OP_BEAT_RESET,
+  // which drops rst_n and issues the held accesses so that each beat is taken
+  // at the axi_clk edge after the fall that its operation names (1 or 2, where
+  // the readies may still be high). A beat taken at any other edge fails, so
+  // that a change of the bench's timing cannot move an access out of the
+  // reset unnoticed.
+  logic [175:0] aimed_write = '0, aimed_read = '0;
+
+  task automatic aimed_access(input logic [175:0] op, input bit settle);
+    bit          write = int'(op[143:136]) == OP_AIM_WRITE;
+    int          address_edge = int'(op[131:128]);
+    int          data_edge = int'(op[135:132]);
+    logic [3:0]  strb = op[127:124];
+    logic [1:0]  expected_resp = write ? op[123:122] : op[121:120];
+    logic [11:0] addr = op[119:108];
+    logic [31:0] wdata = op[95:64];
+    logic [31:0] expected = op[63:32];
+    logic [31:0] mask = op[31:0];
+    string       what = write ? "write" : "read";
+    bit address_done = 1'b0;
+    bit data_done = !write;
+    bit address_taken, data_taken;
+    int waited = 0;
+    if (settle) axi_settle();
+    for (int edge_number = 1; !(address_done && data_done); edge_number++) begin
+      if (!address_done && edge_number >= address_edge) begin
+        if (write) begin
+          s_axi_awaddr = addr;
+          s_axi_awvalid = 1'b1;
+        end else begin
+          s_axi_araddr = addr;
+          s_axi_arvalid = 1'b1;
+        end
+      end
+      if (!data_done && edge_number >= data_edge) begin
+        s_axi_wdata = wdata;
+        s_axi_wstrb = strb;
+        s_axi_wvalid = 1'b1;
+      end
+      @(posedge axi_clk);
+      address_taken = write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      if (!address_done && address_taken != (edge_number == address_edge))
+        fail($sformatf("%s %03h: address beat %s at axi_clk edge %0d after the fall of rst_n, aimed at %0d",
+                       what, addr, address_taken ? "taken" : "not taken", edge_number, address_edge));
+      if (!data_done && data_taken != (edge_number == data_edge))
+        fail($sformatf("%s %03h: data beat %s at axi_clk edge %0d after the fall of rst_n, aimed at %0d",
+                       what, addr, data_taken ? "taken" : "not taken", edge_number, data_edge));
+      axi_settle();
+      if (address_taken) begin
+        address_done = 1'b1;
+        if (write) s_axi_awvalid = 1'b0;
+        else s_axi_arvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (edge_number > AXI_WAIT) begin
+        fail($sformatf("%s %03h across the core reset not accepted", what, addr));
+        if (write) {s_axi_awvalid, s_axi_wvalid} = '0;
+        else s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    do begin
+      @(posedge axi_clk);
+      if (++waited > AXI_WAIT) begin
+        fail($sformatf("%s %03h across the core reset: no response", what, addr));
+        return;
+      end
+    end while (write ? !(s_axi_bvalid && s_axi_bready) : !(s_axi_rvalid && s_axi_rready));
+    check_response($sformatf("%s across the core reset", what), addr, write ? s_axi_bresp : s_axi_rresp,
+                   expected_resp);
+    if (!write && ((s_axi_rdata ^ expected) & mask) != 0)
+      fail($sformatf("read %03h across the core reset: %08h, expected %08h", addr, s_axi_rdata, expected));
+  endtask
+
+  // With high_phase set, rst_n falls in the high phase of axi_clk, 1.5 clk
+  // periods before the first edge, else half a period before it.
+  task automatic beat_reset(input int length, input bit high_phase);
+    while (loose_busy) @(posedge axi_clk);
+    axi_settle();
+    if (high_phase) begin
+      @(posedge axi_clk);
+      @(negedge clk);
+    end
+    fork
+      begin
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      if (aimed_write != '0) aimed_access(aimed_write, high_phase);
+      if (aimed_read != '0) aimed_access(aimed_read, high_phase);
+    join
+    aimed_write = '0;
+    aimed_read = '0;
+    threshold_now = 8'd16;
+  endtask
+
   task automatic wait_cycle(input int unsigned target);
     while (now() < target) @(posedge clk);
   endtask
@@ -853,6 +957,9 @@ module htf_tb;
           threshold_now = 8'd16;
         end
         OP_CLEARING_SWEEP: clearing_sweep(int'(wdata), int'(rdata));
+        OP_AIM_WRITE: aimed_write = op;
+        OP_AIM_READ: aimed_read = op;
+        OP_BEAT_RESET: beat_reset(arg, wdata[0]);
         default: fail($sformatf("unknown script operation %0d", kind));
       endcase
     end
@@ -882,6 +989,8 @@ module htf_tb;
     last_index = -1;
     loose_busy = 1'b0;
     response_delay = 0;
+    aimed_write = '0;
+    aimed_read = '0;
     threshold_now = 8'd16;
     fewest_voted = -1;
     errors_before = errors;
