@@ -36,7 +36,9 @@ module htf_axi_slave (
   input  logic [31:0] acknowledge_data
 );
 
-  // Every ready stays low while either reset is asserted.
+  // Every ready is low while the AXI reset is asserted, and from two or
+  // three axi_clk edges after the core reset's assertion until two edges
+  // after its release.
   logic enable;
 
   assign enable = rst_n && core_reset_n;

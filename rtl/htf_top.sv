@@ -56,7 +56,7 @@ module htf_top (
 
   // The partitions see a reset three edges after the top, through the reset
   // source and their bus stages. The top's own logic is therefore released
-  // six edges after them, so that the candidates and status words that a
+  // three edges after them, so that the candidates and status words that a
   // partition sent before it saw a short reset have drained first.
   htf_reset_sync #(
     .STAGES (2)

@@ -14,6 +14,31 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
+# partition clocks
+# The builder leaves the partitions' registers up to 35 ps ahead of ours at
+# the fast corner, and every candidate and status bit that they send then
+# needs a chain of hold buffers at the top. A delay buffer at a partition's
+# clock pin brings its registers to within 15 ps of our mean, as estimated
+# here. The paths out of the partitions have the setup slack for it (70 ps
+# and more before the buffers).
+estimate_parasitics -placement
+set core_fast [mean_clock_arrival clk fast]
+foreach name $::partitions {
+    set count 0
+    while {[lindex [partition_clock $name fast] 2] < $core_fast - 15.0} {
+        if {$count == 3} {
+            error "$name stays [format %.1f [expr {$core_fast - [lindex [partition_clock $name fast] 2]}]] ps ahead after $count delay buffers"
+        }
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/clk] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clk_delayed]
+        set_dont_touch $buffer
+        incr count
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %d delay buffers, registers %.1f ps against %.1f ps of ours at the fast corner" \
+        $name $count [lindex [partition_clock $name fast] 2] $core_fast]
+}
+
 # axi_clk
 # axi_clk is clk divided by two outside, edge for edge, and the AXI slave's
 # paths to and from the core registers are timed across the two. Its own

@@ -53,22 +53,29 @@ proc partition_insertion {lib slew} {
 # For each corner: the mean latency of the top's registers, that of the
 # partitions' registers (clock pin plus the view's insertion delay, each
 # midway between early and late) and of the AXI slave's registers.
+# Returns {pin insertion registers} of a partition in one corner: the clock
+# edge at its pin and the view's insertion delay, each midway between early
+# and late, and their sum.
+proc partition_clock {name corner} {
+    set lib [lsearch -inline -glob $::env([string toupper $corner]_LIBS) *htf_sector_*.lib]
+    set pin [get_pins $name/clk]
+    lassign [clock_edge_at $pin $corner] early late
+    set at_pin [expr {($early + $late) / 2}]
+    lassign [partition_insertion $lib [get_property $pin slew_max_rise]] least most
+    set inside [expr {($least + $most) / 2}]
+    return [list $at_pin $inside [expr {$at_pin + $inside}]]
+}
+
 proc report_partition_clocks {file_name} {
     set file [open $file_name w]
     foreach scene [sta::scenes] {
         set corner [$scene name]
-        set lib [lsearch -inline -glob $::env([string toupper $corner]_LIBS) *htf_sector_*.lib]
         set core [mean_clock_arrival clk $corner]
         puts $file [format "corner %s: clk registers %.1f ps, axi_clk registers %.1f ps" \
             $corner $core [mean_clock_arrival axi_clk $corner]]
         puts $file [format "  %-10s %8s %10s %10s %8s" partition pin insertion registers offset]
         foreach name $::partitions {
-            set pin [get_pins $name/clk]
-            lassign [clock_edge_at $pin $corner] early late
-            set at_pin [expr {($early + $late) / 2}]
-            lassign [partition_insertion $lib [get_property $pin slew_max_rise]] least most
-            set inside [expr {($least + $most) / 2}]
-            set registers [expr {$at_pin + $inside}]
+            lassign [partition_clock $name $corner] at_pin inside registers
             puts $file [format "  %-10s %8.1f %10.1f %10.1f %+8.1f" $name $at_pin $inside $registers \
                 [expr {$registers - $core}]]
         }
