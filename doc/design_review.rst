@@ -7,7 +7,10 @@ through it and reported the faults they could show. A second review of the
 plan added the cases S1 to S5. The clock gating of release 1.1 changed the
 block's clock structure, so its plan was reviewed the same way by a reviewer
 who had no part in it, with the requirements, the specification and the
-plan. That review added G1 to G4. Each row gives the failing case, the fix that
+plan. That review added G1 to G4. The mends to the top's reset and run
+control changed its reset structure, so they were reviewed the same way, with
+the requirements, the specification, the interface and the RTL, and that
+review added C1 to C3. Each row gives the failing case, the fix that
 went into :doc:`specification` and :doc:`interface`, and the bench run or
 layout run that covers it.
 
@@ -111,8 +114,8 @@ layout run that covers it.
      - medium
      - A ready from a synchronously reset register is still high at the
        first edge after ``rst_n`` falls, so a hit is taken in reset.
-     - Readies and ``trk_valid`` are gated by the asynchronously asserted
-       reset.
+     - The hit readies and ``trk_valid`` are gated by the asynchronously
+       asserted reset. The AXI readies since C1.
      - bench runs asserting each reset alone in mid-traffic, with an access
        in the first cycle after each reset ends
    * - S1
@@ -203,6 +206,45 @@ layout run that covers it.
      - A rescore candidate's gated group is 143 flops, not 144.
      - Corrected.
      - the specification's gate table
+   * - C1
+     - medium
+     - ``rst_n`` falls 0.6 ns after an ``axi_clk`` edge while a write's
+       address and data are valid. The slave takes both at the next
+       ``axi_clk`` edge, while the core is in reset, and the write is served
+       after the release.
+     - Kept. The AXI readies must change only after an ``axi_clk`` edge, so
+       they fall two or three edges after ``rst_n``. The beat waits in the
+       slave, which ``rst_n`` does not reset, and is served after the
+       release. The specification (Clocks and resets) and the interface
+       (Resets) say so.
+     - the bench's monitor of beats taken during a core reset, and the case
+       ``reset_beats``
+   * - C2
+     - low
+     - Two comments of the RTL gave the top's release as six edges after
+       the partitions' (it is three) and the AXI readies as low through the
+       whole core reset.
+     - Corrected.
+     - 
+   * - C3
+     - low
+     - R12 still gave the AXI readies as gated by the asynchronously
+       asserted reset.
+     - R12 narrowed to the hit readies and ``trk_valid``.
+     - 
+
+Checked and found sound by the review of the reset and run control: the
+release of the partitions after five ``clk`` edges and of the top after eight
+at every phase of ``rst_n`` against ``axi_clk``, STATUS 4 then 1 without 0
+over back-to-back reads, the AXI readies' fall and rise against the
+interface's edges, accesses issued in every cycle from 8 before to 36 after a
+core reset (one response each, read data from after the reset), core resets
+of 0.1 to 2.2 ns at four phases in mid-traffic and around the candidates'
+arrival (a synchronizer of three flops for the top fails there, five and more
+pass), ``axi_rst_n`` alone and both resets overlapping in each order,
+``win_start`` around the end of the clearing and with ``run`` set and cleared
+during it, and held hits when ``run`` falls in window cycles 434 and 499 to
+516 of both parities.
 
 Checked and found sound by the review of the clock gating, case by case
 against release 1.0's registers: the macro gates and the macro models' read

@@ -97,8 +97,10 @@ change only after an ``axi_clk`` edge, since ``rst_n`` is not the AXI
 interface's reset. They are gated by the top's core reset through a
 two-flop synchronizer on ``axi_clk`` without a clear, so they fall two or
 three ``axi_clk`` edges after ``rst_n``, and a beat taken in those edges waits
-in the slave until the core is released. What each reset does alone is
-listed in :doc:`interface`, section Resets.
+in the slave until the core is released. The logic behind the AXI port is
+that slave, which ``rst_n`` does not reset, so no port takes a transfer into
+logic that is in reset. What each reset does alone is listed in
+:doc:`interface`, section Resets.
 
 Clock gating
 ~~~~~~~~~~~~
