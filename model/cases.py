@@ -341,10 +341,13 @@ AXI reset alone during traffic: a write and two counter reads are abandoned,
 every AXI output must be low, the core keeps its registers and goes on finding
 tracks, and a read is issued in the first cycle after the AXI reset ends.
 Then a counter read held through a short core reset is served again when the
-core leaves reset, and an AXI reset abandons it while the core waits for the
-sector's reply. A read issued in the first cycle after the AXI reset ends must
+core leaves reset, and an AXI reset abandons it while the core serves it. The
+AXI reset falls 7 to 10 clk edges after rst_n rises, which meets the read
+before the core takes it, in decode, in execute or while the core waits for the
+sector's reply, with core resets of 5 and 6 edges and from both clk phases of
+the start. A read issued in the first cycle after the AXI reset ends must
 return its own register, never the abandoned read's data, in each of the two
-clk phases of the AXI reset and from both clk phases of the start.
+clk phases of the AXI reset.
 """)
     rng = rng_for(case.name)
     config = default_config()
@@ -369,18 +372,27 @@ clk phases of the AXI reset and from both clk phases of the start.
     case.finish_segment(segment)
 
     # abandoned access after a core reset
-    # A core reset of 5 cycles restarts the held read on a clk edge between two
-    # axi_clk edges. Its late acknowledge then meets the next request, which is
-    # the only case in which the acknowledge of an abandoned access can be seen.
-    # The second segment starts on either clk phase, so odd starts are run too.
+    # The held read waits in the slave through the core reset, and the top
+    # takes it again eight edges after rst_n rises. The read issued after a
+    # two-cycle AXI reset reaches the core about eight edges after the slave
+    # drops the held one, so a late acknowledge of the abandoned read can only
+    # meet it when the AXI reset falls within a cycle or two of the release.
+    # The sequencer's steps, the sector's reply time and the slave's latency
+    # are not fixed by the interface, so we sweep the AXI reset over four edges
+    # around the release, and core resets of 5 and 6 edges put the release on
+    # either phase of axi_clk.
+    # Idle comes about 1,024 cycles after run is cleared. The sweep starts
+    # later, since an operation whose cycle has passed runs at once.
     case.start(1)
     case.write(CTRL, 0)
     case.op(OP_IDLE)
-    for start, delay, register, value in ((300, 0, THRESHOLD, 16), (500, 1, MERGE, 4),
-                                          (701, 0, THRESHOLD, 16), (901, 1, MERGE, 4)):
+    sweep = [(phase, length, offset) for phase in (0, 1) for length in (5, 6) for offset in range(7, 11)]
+    for index, (phase, length, offset) in enumerate(sweep):
+        start = 1500 + 100 * index + phase
+        register, value = ((THRESHOLD, 16), (MERGE, 4))[index % 2]
         case.op(OP_READ_LOOSE, cycle=start, addr=sector_register(5, 2))
-        case.op(OP_CORE_RESET, cycle=start + 6, arg=5)
-        case.op(OP_AXI_RESET, cycle=start + 12 + delay, arg=2)
+        case.op(OP_CORE_RESET, cycle=start + 6, arg=length)
+        case.op(OP_AXI_RESET, cycle=start + 6 + length + offset, arg=2)
         case.read(register, value)
     case.read(THRESHOLD, 16)
     case.read(MERGE, 4)
