@@ -7,10 +7,18 @@
 # slow corner) and drives the partitions from early branches, so that their
 # registers fall near ours. Our registers then sit some 600 ps behind the
 # port at the slow corner.
+#
+# The tree is frozen after A0, so its edges must meet B1's 90 ps limit at the
+# slow corner. The sign-off's extraction read a trunk net of 150 um spans
+# 11 ps slower than the flow did (97 against 87 ps), so the tree aims at
+# 70 ps. It is also asked for cells at most 80 um apart, which the builder
+# keeps only where the rows allow (CTS-0945 reports spans up to 182 um).
+set_max_transition -clock_path 70 [all_clocks]
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-    -max_skew 30
+    -max_skew 30 \
+    -distance_between_buffers 80
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
