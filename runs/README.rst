@@ -330,6 +330,96 @@ run is the ``.rst`` file named in the first column.
      - 0
      - 28,321
      - 3,798
+   * - :doc:`reset_run_control`, ``make signoff`` at cfc90fb, top
+     - top
+     - routed; ``make checks`` failed (hold buffers 8.04%), run stopped in the top's DRC
+     - +29.0 (flow)
+     - 0
+     - +14.4 (flow)
+     - 0
+     - not run
+     - 28,755
+     - 3,848
+   * - :doc:`reset_run_control`, partition clock buffers (45ffc31)
+     - top
+     - routed
+     - +33.2 (flow)
+     - 0
+     - +14.5 (flow)
+     - 0
+     - not run
+     - 28,306
+     - 3,808
+   * - :doc:`reset_run_control`, ``sector_full`` at e3ef9e6
+     - partition
+     - ``make signoff`` with ``--record``, SIGNOFF PASS
+     - +94.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 52,805
+     - 8,422
+   * - :doc:`reset_run_control`, ``top_full`` at e3ef9e6
+     - top
+     - ``make signoff`` with ``--record``, SIGNOFF PASS
+     - +29.6
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 28,306
+     - 3,808
+   * - :doc:`reset_run_control`, partition B1 at e3ef9e6
+     - partition
+     - ``make signoff`` with ``--record``, SIGNOFF PASS
+     - +94.1
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 52,805
+     - 8,422
+   * - :doc:`reset_run_control`, top B1 at e3ef9e6
+     - top
+     - ``make signoff`` with ``--record``, failed ``electrical`` (clock tree pins 97.4 and 93.1 ps against 90)
+     - passed, not read
+     - 0
+     - passed, not read
+     - 0
+     - 0
+     - 28,326
+     - 
+   * - :doc:`reset_run_control`, clock tree for 70 ps (b51f0d5)
+     - top
+     - routed, B1 ECO, ``--only electrical,slack`` on B1 passed (87.0 ps)
+     - +26.2 (flow)
+     - 0
+     - +14.2 (flow)
+     - 0
+     - not run
+     - 27,975
+     - 3,774
+   * - :doc:`reset_run_control`, ``top_full`` at b51f0d5
+     - top
+     - top's parts of ``make signoff`` again, ``--record``, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 27,975
+     - 3,774
+   * - :doc:`reset_run_control`, top B1 at b51f0d5
+     - top
+     - top's parts of ``make signoff`` again, ``--record``, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 27,991
+     - 3,776
 
 Other records:
 
@@ -357,8 +447,15 @@ Other records:
   record, the first of which found the B1 misses.
 * :doc:`top_channels_1_1`: the top's channel nets, which the B1 ECO had led
   through distant channels, and the port buffer of ``rst_n``.
+* :doc:`reset_run_control`: the five reset and run-control faults of the top
+  and their mends, the bench cases written for them, how the AXI readies'
+  mend was checked, the hold buffers that the new top layout needed and the
+  partition clock buffers that cut them, the clock tree that B1 needed, and
+  the ``make signoff`` run of commit e3ef9e6 with the top's parts again at
+  b51f0d5.
 
 The pictures (``*.png``) are drawn by ``scripts/layout_picture.py`` from each
-run's DEF (``htf_layout.png``: the release run's A0 top with one partition
-beside it at a larger scale): macros and partitions dark, standard cells coloured by the unit of
+run's DEF (``htf_layout.png``: the A0 top of commit b51f0d5 with the
+partition of the ``make signoff`` run of e3ef9e6 beside it at a larger
+scale): macros and partitions dark, standard cells coloured by the unit of
 their instance name, pins red.
