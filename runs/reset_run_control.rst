@@ -387,6 +387,9 @@ column (``clkbuf_10_8__f_clk``), against 1%. The top's SDC exceptions cover
 56 endpoints, against 32, since ``rst_n`` reaches six more synchronizer
 flops.
 
+CI (``.ci/run`` with an empty home folder) passed on a fresh clone of
+commit b51f0d5 in 8 min.
+
 Not run or not checked: this was not one clean ``make signoff`` of one
 commit, and no run at ``--release`` was made. The fourth fault, the AXI
 readies' fall between ``axi_clk`` edges, is shown by the timing paths above
